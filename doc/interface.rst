@@ -1,0 +1,358 @@
+Interface
+=========
+
+This document specifies what you see at the ports and registers of
+``arlon_cov``, the snapshot covariance and spatial smoothing engine. It is
+written so that you can verify the block from it alone. Internal structure is
+in the specification (``doc/spec.rst``).
+
+The block takes 12-element virtual-array snapshots of each detected
+range-Doppler cell on the west stream, forms the forward-backward spatially
+smoothed covariance sums over subarrays of length L, and sends every finished
+matrix on the east stream as exact 32-bit sums. L is the top parameter ``L``
+(3 or 4). The figures below are given for L = 3, with L = 4 in parentheses.
+
+Clocks and resets
+-----------------
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+core_clk       in    Core clock, 140 MHz. Every port except ``ahb_*`` and
+                     ``irq`` is timed on its rising edge.
+core_rst_n     in    Core reset, active low. Asserted asynchronously,
+                     released on the second ``core_clk`` edge after it rises.
+fabric_clk     in    Register clock, 100 MHz, asynchronous to ``core_clk``.
+fabric_rst_n   in    Register reset, active low. Asserted asynchronously,
+                     released on the second ``fabric_clk`` edge after it
+                     rises.
+============== ===== ========================================================
+
+Each clock domain can be reset alone, with the other one running.
+
+A core reset clears the queue, the window reader, the sequencer, the
+accumulators, the output buffer, the core's copy of the settings and the
+event counters. While it lasts, and until the release has passed the
+synchronizer, ``snap_tready`` and ``mat_tvalid`` are low. After it the ingest
+drops beats until the next frame mark, and the core is disabled until the
+next settings transfer from the register side (at most 40 ``core_clk`` plus
+40 ``fabric_clk`` cycles). The register side shows the reset as
+``STATUS.CORE_IN_RESET`` and sets ``IRQ_STATUS.CORE_RESET``.
+
+A fabric reset clears every register to its reset value. During it the AHB
+port keeps ``ahb_hreadyout`` high, ignores writes and reads 0. The core sees
+the fabric reset through a synchronizer and treats the block as disabled from
+then until the first settings transfer after the reset ends, so snapshots in
+the queue are finished and no new snapshot is accepted. Counter and status
+registers read 0 after a fabric reset until the next status transfer, which
+brings the core's current values.
+
+The pass-through has no reset and is not affected by either reset.
+
+West: snapshot stream
+---------------------
+
+AXI4-Stream slave on ``core_clk``.
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+snap_tvalid    in    Beat valid
+snap_tready    out   Beat accepted when high together with ``snap_tvalid``
+snap_tdata     in    [63:0] two samples, described below
+snap_tlast     in    Last (sixth) beat of a snapshot
+snap_tuser     in    Frame mark, high on the first beat of the first snapshot
+                     of a frame
+============== ===== ========================================================
+
+A snapshot holds the 12 elements of the virtual array (3 TX by 4 RX) and is
+sent as six beats. Beat k carries elements 2k in bits [31:0] and 2k+1 in bits
+[63:32]. Each 32-bit half holds one complex sample:
+
+========= ===========================================================
+Bits      Content
+========= ===========================================================
+[11:0]    I, two's complement
+[15:12]   ignored
+[27:16]   Q, two's complement
+[31:28]   ignored
+========= ===========================================================
+
+``snap_tlast`` must be high on the sixth beat and low on the first five.
+``snap_tuser`` must be high on the first beat of the first snapshot of a
+frame and low on every other beat.
+
+Frames
+~~~~~~
+
+A frame is ``GROUP_COUNT`` chirp groups of ``DET_COUNT`` snapshots each, in
+this order: the snapshots of detections 0 to ``DET_COUNT`` - 1 of group 0,
+then those of group 1, and so on. The detection index of a snapshot is its
+position within its group. The counts are taken from the ``DET_COUNT`` and
+``GROUP_COUNT`` registers at the moment the frame mark is accepted, and hold
+for the whole frame. A register write during a frame only affects later
+frames.
+
+The frame that follows the last snapshot of a frame must start with a frame
+mark. Gaps (``snap_tvalid`` low) are allowed anywhere.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The ingest is either aligned or hunting. It is hunting after a core reset and
+after every framing error. While hunting it accepts and drops every beat
+until a beat with ``snap_tuser`` high, which starts a new frame. Each dropped
+beat counts in ``DROP_COUNT``.
+
+While aligned, each of the following is a framing error:
+
+============== ================================================================
+ERROR bit      Case
+============== ================================================================
+TLAST_EARLY    ``snap_tlast`` high on beats 1 to 5 of a snapshot
+TLAST_LATE     ``snap_tlast`` low on the sixth beat
+MARK_INSIDE    ``snap_tuser`` high on any beat other than the first beat of the
+               first snapshot of a frame
+MARK_MISSING   ``snap_tuser`` low on the first beat of the first snapshot of a
+               frame
+============== ================================================================
+
+On an error the offending beat and the rest of the snapshot that it belongs
+to are dropped, the matching ``ERROR`` bit is set, ``IRQ_STATUS.ERROR`` is
+set, and the ingest starts hunting. Note that the offending beat is dropped
+even if it carries a frame mark, so the next frame starts at the next frame
+mark after it. Snapshots that were complete before the error are processed
+normally. The frame is abandoned: matrices of it that were finished before
+the error are sent, and the rest are never sent. The next frame starts from
+group 0.
+
+Enable
+~~~~~~
+
+While ``CTRL.ENABLE`` is 0 (as seen by the core), the ingest finishes the
+snapshot in progress and then holds ``snap_tready`` low. Snapshots already in
+the queue are processed and their matrices sent. While hunting, the ingest
+drops beats only when enabled.
+
+Flow control
+~~~~~~~~~~~~
+
+The queue holds 85 snapshots. ``snap_tready`` is low when the queue is full
+or when a frame mark arrives while the sequencer has not started the
+previous frame yet. A sustained stream at full rate is accepted at one
+snapshot per 2(13 - L) ``core_clk`` cycles, which is 20 (18) cycles.
+
+East: matrix stream
+-------------------
+
+AXI4-Stream master on ``core_clk``.
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+mat_tvalid     out   Beat valid
+mat_tready     in    Beat taken when high together with ``mat_tvalid``
+mat_tdata      out   [63:0] two 32-bit words, described below
+mat_tlast      out   Last beat of a matrix
+mat_tuser      out   [6:0] detection index of the matrix, on every beat
+============== ===== ========================================================
+
+Each matrix is sent once, after the snapshot of its detection in the last
+group of the frame, as 5 (8) beats. Matrices leave in the order in which
+their last snapshots arrived. ``mat_tvalid``, once high, stays high and
+``mat_tdata``, ``mat_tlast`` and ``mat_tuser`` stay constant until the beat
+is taken.
+
+The matrix is R = sum over groups g and positions p = 0 to 12 - L of
+(f f^H + b b^H), where f is the forward window (elements p to p + L - 1 of
+the snapshot) and b is the backward window (the same elements in reverse
+order, each conjugated). Entry (i, j) of f f^H is f_i times the conjugate of
+f_j. Every sum is exact in 32-bit two's complement, with no rounding,
+scaling or halving.
+
+The matrix is packed as a sequence of 32-bit words w, with word 2n in bits
+[31:0] and word 2n + 1 in bits [63:32] of beat n:
+
+============================ =========================================
+Words                        Content
+============================ =========================================
+0 to L - 1                   diagonal R(i, i), i = 0 to L - 1
+then, for each (i, j) with   real part of R(i, j), then imaginary part
+i < j in row order           ((0,1), (0,2), ..., (L-2, L-1))
+rest of the last beat        zero
+============================ =========================================
+
+At L = 3 this is 9 words (R00, R11, R22, re R01, im R01, re R02, im R02,
+re R12, im R12) in five beats, the upper half of the fifth beat zero. At
+L = 4 it is 16 words in eight beats.
+
+The output buffer holds two matrices. When it is full the sequencer stops at
+a snapshot boundary, the queue fills, and then ``snap_tready`` falls. No
+matrix is lost or repeated under any pattern of ``mat_tready``.
+
+North: cube write bus pass-through
+----------------------------------
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+cube_in_data   in    [63:0]
+cube_in_side   in    [7:0]
+cube_out_data  out   [63:0] ``cube_in_data`` two ``core_clk`` cycles later
+cube_out_side  out   [7:0] ``cube_in_side`` two ``core_clk`` cycles later
+============== ===== ========================================================
+
+The latency is exactly two cycles, with no logic between the stages and no
+reset. The bus is not otherwise used by the block.
+
+North: register interface
+-------------------------
+
+AHB-Lite slave on ``fabric_clk``, always zero wait states and OKAY.
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+ahb_hsel       in    Slave select
+ahb_haddr      in    [11:0] byte address
+ahb_htrans     in    [1:0] transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite     in    Write
+ahb_hsize      in    [2:0] not decoded
+ahb_hwdata     in    [31:0] write data, in the data phase
+ahb_hready     in    Previous transfer complete
+ahb_hreadyout  out   Always high
+ahb_hresp      out   Always low (OKAY)
+ahb_hrdata     out   [31:0] read data, in the data phase
+irq            out   Interrupt, high while any bit of IRQ_STATUS and
+                     IRQ_ENABLE are both set. Registered on ``fabric_clk``.
+============== ===== ========================================================
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high. Accesses are 32 bits; the size is not decoded, so a narrower write
+writes the whole register from ``ahb_hwdata``. Bits [1:0] of the address are
+ignored. Unmapped addresses read 0 and ignore writes. Read data is taken in
+the data phase from the register's value at that time, so a read directly
+after a write to the same register returns the value written.
+
+Registers
+~~~~~~~~~
+
+====== ============== ====== ======== ============================================
+Offset Name           Access Reset    Fields
+====== ============== ====== ======== ============================================
+0x00   CTRL           RW     0        [0] ENABLE
+0x04   DET_COUNT      RW     1        [7:0] detections per group, 1 to 128
+0x08   GROUP_COUNT    RW     1        [2:0] chirp groups per frame, 1 to 4
+0x0C   STATUS         RO     0        see below
+0x10   ERROR          W1C    0        [0] TLAST_EARLY, [1] TLAST_LATE,
+                                      [2] MARK_INSIDE, [3] MARK_MISSING
+0x14   IRQ_ENABLE     RW     0        [0] ERROR, [1] FRAME_DONE, [2] CORE_RESET
+0x18   IRQ_STATUS     W1C    0        [0] ERROR, [1] FRAME_DONE, [2] CORE_RESET
+0x1C   SNAPSHOT_COUNT RO     0        [31:0] snapshots taken into the queue
+0x20   MATRIX_COUNT   RO     0        [31:0] matrices sent on the east stream
+0x24   FRAME_COUNT    RO     0        [31:0] frames whose last matrix was sent
+0x28   DROP_COUNT     RO     0        [31:0] beats dropped by the ingest
+====== ============== ====== ======== ============================================
+
+A write of 0 or of more than 128 to ``DET_COUNT``, or of 0 or more than 4 to
+``GROUP_COUNT``, is ignored and the register keeps its value.
+
+STATUS fields:
+
+======== ================ ==================================================
+Bits     Name             Meaning
+======== ================ ==================================================
+[0]      CORE_IN_RESET    The core domain is in reset (synchronized level)
+[1]      ENABLED          The core's copy of CTRL.ENABLE
+[2]      ALIGNED          The ingest is aligned to frames (not hunting)
+[3]      BUSY             The queue, the array or the output buffer holds data
+[15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in
+[18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in
+[27:24]  SUBARRAY        The parameter L
+======== ================ ==================================================
+
+Fields [3:1] and [18:8] come from the core by the status transfer described
+below and read 0 after a fabric reset until the first transfer. While the
+core is in reset they read as of the last transfer.
+
+Counters wrap at 2^32 and are cleared by a core reset.
+
+Settings and status transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Settings (ENABLE, DET_COUNT, GROUP_COUNT) and status (STATUS fields, counters
+and events) cross between the clock domains in one request and acknowledge
+handshake that repeats without pause. A register write reaches the core, and
+a core event or count reaches the registers, within 40 ``fabric_clk`` plus 40
+``core_clk`` cycles. Events that happen in the core between two transfers are
+all delivered by the next one, each at most once. A reset of either domain
+alone never creates an event that did not happen.
+
+Events and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+================ ==============================================================
+Event            Sets
+================ ==============================================================
+framing error    its ERROR bit and IRQ_STATUS.ERROR
+frame done       IRQ_STATUS.FRAME_DONE, when the last beat of the last matrix
+                 of a frame is taken on the east stream
+core reset       IRQ_STATUS.CORE_RESET, when the synchronized core reset rises
+================ ==============================================================
+
+Writing 1 to a bit of ERROR or IRQ_STATUS clears it. When a clearing write
+and a new event meet on the same bit in the same cycle, the event wins and
+the bit stays set.
+
+South: scan and test
+--------------------
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+scan_en        in    Scan shift enable; also the clock gates' test enable
+scan_in        in    [7:0] chain inputs. Chains 0 to 6 are on ``core_clk``,
+                     chain 7 on ``fabric_clk``.
+scan_out       out   [7:0] chain outputs, low in the RTL before scan
+                     insertion
+test_mode      in    Bypasses the reset synchronizers, so that each reset
+                     port drives its flops directly. Low in functional use.
+============== ===== ========================================================
+
+In scan shift both clocks run at 25 MHz.
+
+South: memory BIST
+------------------
+
+The BIST port reaches the macros' own BIST pins, one macro at a time. It is
+on ``core_clk``.
+
+============== ===== ========================================================
+Port           Dir   Description
+============== ===== ========================================================
+bist_en        in    BIST access enable
+bist_sel       in    [2:0] macro: 0 to 3 queue banks 0 to 3, 4 to 7 partial
+                     banks 0 to 3
+bist_we        in    Write
+bist_re        in    Read
+bist_upper     in    Partial banks: the 32-bit half, 1 for bits [63:32]
+bist_addr      in    [7:0] word address
+bist_wdata     in    [31:0] write data
+bist_rdata     out   [31:0] read data
+============== ===== ========================================================
+
+Every ``bist_*`` input is registered at the south edge before it reaches the
+macros. A write sampled with ``bist_en`` and ``bist_we`` high at clock edge
+n is written into the selected macro at edge n + 1. A read sampled with
+``bist_en`` and ``bist_re`` high at edge n shows its word on ``bist_rdata``
+from just after edge n + 3 until the next read's word replaces it. For a
+partial bank, the half chosen by ``bist_upper`` at edge n is shown. A write
+to a partial bank changes only the chosen half.
+
+``bist_we`` and ``bist_re`` together are not allowed. The read word is then
+undefined, and on a partial bank the write may not take place.
+
+While ``bist_en`` is high the selected macro serves only the BIST port.
+Functional reads and writes to it are lost, so BIST must be used with the
+block disabled and both streams idle. Matrices computed during BIST are
+undefined. The other seven macros are not affected.

@@ -1,0 +1,24 @@
+// Level synchronizer
+
+module cov_sync #(
+    parameter int STAGES = 2
+) (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic in,
+    output logic out
+);
+
+    logic [STAGES-1:0] stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= '0;
+        end else begin
+            stage <= {stage[STAGES-2:0], in};
+        end
+    end
+
+    assign out = stage[STAGES-1];
+
+endmodule

@@ -1,0 +1,127 @@
+# arlon_cov sign-off limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned 31,000 cells, ceiling at twice the estimate
+cells = 62000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# queue banks and partial banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# clocks, functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+# clocks, scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# west: snapshot stream
+[[timing.port]]
+name = "snap_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# east: matrix stream
+[[timing.port]]
+name = "mat_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# north centre in, south centre out: cube write bus pass-through
+[[timing.port]]
+name = "cube_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# north, west of centre: AHB-Lite and interrupt on fabric_clk
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+load_ff = 20
+
+# south, off centre: scan, test and macro BIST
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clocks and resets, functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained workload: one snapshot per 2(13 - L) cycles
+[[goal]]
+figure = "bench_cycles_per_snapshot"
+max = 20
