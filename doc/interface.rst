@@ -4,7 +4,7 @@ Interface
 This document specifies what you see at the ports and registers of
 ``arlon_cov``, the snapshot covariance and spatial smoothing engine. It is
 written so that you can verify the block from it alone. Internal structure is
-in the specification (``doc/spec.rst``).
+in the specification.
 
 The block takes 12-element virtual-array snapshots of each detected
 range-Doppler cell on the west stream, forms the forward-backward spatially
@@ -117,11 +117,21 @@ MARK_MISSING   ``snap_tuser`` low on the first beat of the first snapshot of a
                frame
 ============== ================================================================
 
-On an error the offending beat and the rest of the snapshot that it belongs
-to are dropped, the matching ``ERROR`` bit is set, ``IRQ_STATUS.ERROR`` is
-set, and the ingest starts hunting. Note that the offending beat is dropped
-even if it carries a frame mark, so the next frame starts at the next frame
-mark after it. Snapshots that were complete before the error are processed
+On an error the offending beat is dropped, the part of its snapshot that was
+already taken is discarded, every matching ``ERROR`` bit is set (one beat can
+break more than one rule), ``IRQ_STATUS.ERROR`` is set, and the ingest starts
+hunting at once. Note that the offending beat is dropped even if it carries a
+frame mark, so the next frame starts at the next frame mark after it. After
+TLAST_LATE the ingest is already hunting on the beat that follows, so a frame
+mark there starts a new frame.
+
+The beat with the frame mark that ends hunting is the first beat of an
+aligned frame and is checked as such, so a ``snap_tlast`` on it is
+TLAST_EARLY.
+
+``DROP_COUNT`` counts the offending beat of each error and every beat dropped
+while hunting. Beats of a discarded snapshot that were taken before its error
+are not counted. Snapshots that were complete before the error are processed
 normally. The frame is abandoned: matrices of it that were finished before
 the error are sent, and the rest are never sent. The next frame starts from
 group 0.
@@ -137,9 +147,12 @@ drops beats only when enabled.
 Flow control
 ~~~~~~~~~~~~
 
-The queue holds 85 snapshots. ``snap_tready`` is low when the queue is full
-or when a frame mark arrives while the sequencer has not started the
-previous frame yet. A sustained stream at full rate is accepted at one
+The queue holds 85 snapshots. ``snap_tready`` is low when the queue is full.
+It is also low when the next beat is due to carry a frame mark (the first
+beat after a frame's last snapshot, or any beat while hunting) while the
+sequencer has not yet taken the counts of the previous frame, which it does
+when it starts that frame's first snapshot. While hunting, beats are
+therefore dropped only while the queue has space. A sustained stream at full rate is accepted at one
 snapshot per 2(13 - L) ``core_clk`` cycles, which is 20 (18) cycles.
 
 East: matrix stream

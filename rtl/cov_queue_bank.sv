@@ -73,4 +73,12 @@ module cov_queue_bank (
         end
     end
 
+    // Check that a read never meets a write of its own word, which the macro does not resolve
+    always_ff @(posedge clk) begin
+        if (write_enable && read_enable) begin
+            assert (write_address != read_address)
+            else $error("queue bank read and write of word %0d in one cycle", write_address);
+        end
+    end
+
 endmodule

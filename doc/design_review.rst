@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan of ``arlon_cov`` was reviewed once, before design work, by reviewers
+who had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show, each
+with a failing case. The plan was then fixed, and the specification states the
+fixed design. The table keeps each finding with the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - DET_COUNT = 1, GROUP_COUNT 2 to 4, back-to-back snapshots. The store
+       register took the group sum at the edge where the next group's first
+       window already needed it. The preload copy came one cycle late and the
+       matrix was wrong, or a stall gave 21 cycles per snapshot.
+     - high
+     - Same-detection follow-on. Its first window adds the product to the
+       accumulator's own finished sum, and no load is made. In every slot the
+       store comes before the load.
+     - ``+test=single_detection`` (DET_COUNT = 1 with GROUP_COUNT 2 to 4 and
+       gaps of 0 to 8 cycles, bit-exact sums and 20 cycles per snapshot, and
+       DET_COUNT = 2 back to back)
+     - not run
+   * - R2
+     - The stream had no framing. A core reset after beat 3 of a snapshot let
+       the upstream resend beat 4 as beat 1, and every later snapshot
+       straddled two real ones. A five- or seven-beat snapshot did the same.
+     - high
+     - ``snap_tlast`` on the sixth beat and a frame mark on ``snap_tuser``.
+       After a framing error or a core reset the ingest drops beats up to the
+       next frame mark. Errors set an ERROR bit and a core reset sets
+       IRQ_STATUS.CORE_RESET, and either can raise the interrupt.
+     - ``+test=framing`` (``snap_tlast`` early and late, frame mark inside a
+       frame and missing), ``+test=core_reset`` (core reset alone in
+       mid-snapshot)
+     - not run
+   * - R3
+     - Counts took effect in mid-frame. DET_COUNT written from 100 to 40 while
+       the sequencer was at group 1, detection 50 mislabelled the rest of the
+       frame. GROUP_COUNT written from 4 to 2 during group 3 left the frame
+       without a last group.
+     - high
+     - Counts are written to shadow registers and applied at a frame mark.
+       The applied counts are readable in STATUS.
+     - ``+test=count_change`` (counts changed between back-to-back frames and
+       written during a frame)
+     - not run
+   * - R4
+     - ``mat_tready`` held low. A result arrives 25 cycles after its snapshot
+       starts, but snapshots start every 20. Admission by free entries let in
+       one result more than the output buffer holds, and it was lost.
+     - medium
+     - Admission by credits, the free entries less the last-group snapshots
+       in flight.
+     - ``+test=backpressure`` (``mat_tready`` low for longer than the queue
+       takes to fill, no matrix lost or repeated)
+     - not run
+   * - R5
+     - At L = 3 and p = 9 the unused fourth read hit word 0 of the next slot,
+       which port A may write in the same cycle. The macro has no collision
+       handling and its model hides the fault.
+     - medium
+     - Port B is enabled only on the L banks that hold the window.
+     - Assertion in the queue bank wrapper, where a read and a write of one
+       word in one cycle fail the run, in every RTL run, together with the
+       port B enables
+     - not run
+   * - R6
+     - Toggle synchronizers and a one-sided reset. With an odd event count, a
+       fabric reset cleared the last-seen flop while the core toggle stayed
+       at 1, and an event and ``irq`` appeared from nothing.
+     - medium
+     - Events and counts cross by the four-phase handshake, not by
+       free-running toggles. Events live only in the core's pending flags.
+     - ``+test=fabric_reset`` and ``+test=core_reset`` (each reset alone with
+       an odd event count, and a register read in the first cycle after the
+       reset ends)
+     - not run
+   * - R7
+     - The centre column could not hold the MAC array. 1,825 um less 1,487 um
+       of macros left 338 um, or 298 um inside halos, while the array at
+       L = 3 is about 340,000 um\ :sup:`2`. That is over 80% local density
+       before the clock tree.
+     - high
+     - Macros in four rows facing two full-width logic bands. The MAC array
+       sits at the die centre across the column and the inner ends of both
+       bands. The column width is derived from the outline.
+     - Placement record under ``runs/`` (density per region and the layout
+       picture)
+     - not run
+   * - R8
+     - North-south wires exceeded the routable path. Only Metal2 and Metal4 in
+       the centre column cross between the halves, about 700 tracks each, and
+       the pass-through, the bank data and a full-width BIST bus needed over
+       600 of them.
+     - high
+     - Every macro faces a logic band directly, the MAC array sits between
+       the bands, and the BIST port is narrow. The congestion of the column
+       is read at global route before the outline is frozen.
+     - Global-route record under ``runs/`` (congestion and overflow of the
+       centre column, layout picture)
+     - not run
+   * - R9
+     - ``bist_`` inputs ended at macros clocked about 0.7 ns early. The first
+       registers on those port paths missed the port-register skew limit of
+       3% of the period or 500 ps from the mean.
+     - medium
+     - Every ``bist_`` input is registered near the south pins on the
+       register tree before it fans out.
+     - Sign-off clocks check (port skew) in the first full sign-off run
+     - not run
+   * - R10
+     - The plan gave 0.85 ns as the SRAM input hold at the slow corner. That
+       holds for the address only. Data and mask need 1.03 to 1.05 ns, and a
+       data path fixed to 0.85 ns would fail hold by up to 0.2 ns.
+     - low
+     - Figure corrected. The macros are clocked about 0.7 ns ahead of the
+       register tree.
+     - Sign-off hold at the slow and fast corners
+     - not run
+
+None of these tests and runs has run yet. The testbench, the placement and
+global-route records and the first full sign-off run are still to come, and
+each row stays open until its check passes. The other testbench runs
+(``+test=workload``, ``+test=extremes``, ``+test=registers``, ``+test=bist``
+and ``+test=random_stalls``) cover the rest of the specification and are not
+tied to a finding.
+
+The reviewers also recomputed these and found them sound: the
+forward-backward windows at L = 3 and L = 4, the bound of 671,088,640 below
+2\ :sup:`31`, the 13-bit lanes, the 288 and 512 accumulator bits, the 85 queue
+slots, the SRAM read path, stage X, the pass-through segments, the port
+budgets and the static IR drop.

@@ -1,0 +1,154 @@
+// Settings and status link, core side
+
+module cov_link_core (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // handshake
+    input  logic        req,
+    output logic        ack,
+    input  logic        fabric_reset_n,
+    input  logic        hold_enable,
+    input  logic [7:0]  hold_det_count,
+    input  logic [2:0]  hold_group_count,
+
+    // settings to the core
+    output logic        enable,
+    output logic [7:0]  det_count,
+    output logic [2:0]  group_count,
+
+    // status and events from the core
+    input  logic        aligned,
+    input  logic        busy,
+    input  logic [7:0]  det_applied,
+    input  logic [2:0]  group_applied,
+    input  logic        event_tlast_early,
+    input  logic        event_tlast_late,
+    input  logic        event_mark_inside,
+    input  logic        event_mark_missing,
+    input  logic        event_frame_done,
+    input  logic        event_snapshot,
+    input  logic        event_matrix,
+    input  logic        event_drop,
+
+    // status held for the fabric side, stable while ack is high
+    output logic        held_enabled,
+    output logic        held_aligned,
+    output logic        held_busy,
+    output logic [7:0]  held_det_applied,
+    output logic [2:0]  held_group_applied,
+    output logic [31:0] held_snapshot_count,
+    output logic [31:0] held_matrix_count,
+    output logic [31:0] held_frame_count,
+    output logic [31:0] held_drop_count,
+    output logic [4:0]  held_events
+);
+
+    logic        req_seen;
+    logic        fabric_active;
+    logic        capture;
+    logic        enable_next;
+    logic [4:0]  events;
+    logic [4:0]  pending;
+    logic [31:0] snapshot_count;
+    logic [31:0] matrix_count;
+    logic [31:0] frame_count;
+    logic [31:0] drop_count;
+
+    // Synchronize req and the fabric reset
+    cov_sync u_req_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .in    (req),
+        .out   (req_seen)
+    );
+
+    cov_sync u_fabric_reset_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .in    (fabric_reset_n),
+        .out   (fabric_active)
+    );
+
+    assign capture = req_seen & ~ack;
+
+    // Acknowledge a new req, release once req falls
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack <= 1'b0;
+        end else if (capture) begin
+            ack <= 1'b1;
+        end else if (!req_seen) begin
+            ack <= 1'b0;
+        end
+    end
+
+    // Take the settings under the synchronized req, and fall back to disabled while the
+    // fabric side is in reset
+    assign enable_next = fabric_active & (capture ? hold_enable : enable);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= 1'b0;
+            det_count <= 8'd1;
+            group_count <= 3'd1;
+        end else if (!fabric_active) begin
+            enable <= 1'b0;
+            det_count <= 8'd1;
+            group_count <= 3'd1;
+        end else if (capture) begin
+            enable <= hold_enable;
+            det_count <= hold_det_count;
+            group_count <= hold_group_count;
+        end
+    end
+
+    // Count events
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot_count <= '0;
+            matrix_count <= '0;
+            frame_count <= '0;
+            drop_count <= '0;
+        end else begin
+            snapshot_count <= snapshot_count + 32'(event_snapshot);
+            matrix_count <= matrix_count + 32'(event_matrix);
+            frame_count <= frame_count + 32'(event_frame_done);
+            drop_count <= drop_count + 32'(event_drop);
+        end
+    end
+
+    // Collect events until the next transfer takes them. An event in the capture cycle stays
+    // pending, and events are discarded while the fabric side is in reset.
+    assign events = {event_frame_done, event_mark_missing, event_mark_inside, event_tlast_late, event_tlast_early};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= '0;
+        end else if (!fabric_active) begin
+            pending <= '0;
+        end else if (capture) begin
+            pending <= events;
+        end else begin
+            pending <= pending | events;
+        end
+    end
+
+    // Keep the holding register out of reset, so that a core reset never changes it while the
+    // fabric side may be sampling it
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            held_enabled <= enable_next;
+            held_aligned <= aligned;
+            held_busy <= busy;
+            held_det_applied <= det_applied;
+            held_group_applied <= group_applied;
+            held_snapshot_count <= snapshot_count;
+            held_matrix_count <= matrix_count;
+            held_frame_count <= frame_count;
+            held_drop_count <= drop_count;
+            held_events <= pending;
+        end
+    end
+
+endmodule

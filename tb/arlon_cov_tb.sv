@@ -1,0 +1,1397 @@
+// Covariance engine testbench
+
+`timescale 1ns/1ps
+
+module arlon_cov_tb;
+
+  // register word indices
+  localparam int CTRL = 0;
+  localparam int DET_COUNT = 1;
+  localparam int GROUP_COUNT = 2;
+  localparam int STATUS = 3;
+  localparam int ERROR = 4;
+  localparam int IRQ_ENABLE = 5;
+  localparam int IRQ_STATUS = 6;
+  localparam int SNAPSHOT_COUNT = 7;
+  localparam int MATRIX_COUNT = 8;
+  localparam int FRAME_COUNT = 9;
+  localparam int DROP_COUNT = 10;
+  localparam int REGISTER_TOTAL = 11;
+
+  localparam logic [31:0] STATUS_CORE_IN_RESET = 32'h1;
+  localparam logic [31:0] STATUS_ENABLED = 32'h2;
+  localparam logic [31:0] STATUS_ALIGNED = 32'h4;
+  localparam logic [31:0] STATUS_BUSY = 32'h8;
+  localparam logic [31:0] STATUS_APPLIED = 32'h0007_FF00;
+  localparam logic [31:0] STATUS_SUBARRAY = 32'h0F00_0000;
+
+  // stimulus operations, as written by the reference model
+  localparam logic [3:0] OP_BEAT = 4'h0;
+  localparam logic [3:0] OP_COUNTS = 4'h1;
+  localparam logic [3:0] OP_SYNC = 4'h2;
+  localparam logic [3:0] OP_CHECK = 4'h3;
+  localparam logic [3:0] OP_WRITE = 4'h4;
+  localparam logic [3:0] OP_GAP = 4'h5;
+  localparam logic [3:0] OP_CORE_RESET = 4'h6;
+  localparam logic [3:0] OP_FABRIC_RESET = 4'h7;
+  localparam logic [3:0] OP_MODE = 4'h8;
+  localparam logic [3:0] OP_MEASURE = 4'h9;
+  localparam logic [3:0] OP_ENABLE_PULSE = 4'hA;
+  localparam logic [3:0] OP_NOTE = 4'hC;
+  localparam logic [3:0] OP_END = 4'hF;
+
+  localparam logic [3:0] EXPECT_BEAT = 4'h0;
+  localparam logic [3:0] EXPECT_MARKER = 4'h1;
+
+  localparam int MAT_ALWAYS = 0;
+  localparam int MAT_HOLD_UNTIL_STALL = 1;
+  localparam int MAT_PERIODIC = 2;
+  localparam int MAT_RANDOM = 3;
+  localparam int MAT_LOW = 4;
+
+  localparam int STIM_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 8192;
+
+  // settings and status cross within 40 cycles of each clock
+  localparam int SETTLE_CYCLES = 44;
+
+  // clocks
+  real core_period = 7.142;
+  real fabric_period = 10.0;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+
+  // The bench drives on its step clocks, 0.1 ns after each rising edge, and samples on falling edges, so that no
+  // bench process runs on the edge that the block uses.
+  logic core_step = 1'b0;
+  logic fabric_step = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      #0.1;
+      core_step = 1'b1;
+      #(core_period / 2.0 - 0.1);
+      core_clk = 1'b0;
+      core_step = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = 1'b1;
+      #0.1;
+      fabric_step = 1'b1;
+      #(fabric_period / 2.0 - 0.1);
+      fabric_clk = 1'b0;
+      fabric_step = 1'b0;
+    end
+  end
+
+  // ports
+  logic        core_rst_n;
+  logic        fabric_rst_n;
+  logic        snap_tvalid;
+  logic        snap_tready;
+  logic [63:0] snap_tdata;
+  logic        snap_tlast;
+  logic        snap_tuser;
+  logic        mat_tvalid;
+  logic        mat_tready;
+  logic [63:0] mat_tdata;
+  logic        mat_tlast;
+  logic [6:0]  mat_tuser;
+  logic [63:0] cube_in_data;
+  logic [7:0]  cube_in_side;
+  logic [63:0] cube_out_data;
+  logic [7:0]  cube_out_side;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        irq;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        test_mode;
+  logic        bist_en;
+  logic [2:0]  bist_sel;
+  logic        bist_we;
+  logic        bist_re;
+  logic        bist_upper;
+  logic [7:0]  bist_addr;
+  logic [31:0] bist_wdata;
+  logic [31:0] bist_rdata;
+
+  arlon_cov dut (.*);
+
+  // run state
+  string test_name = "workload";
+  int    error_count = 0;
+  int    subarray = 3;
+  int    cycles_per_snapshot = 20;
+  bit    monitors_on = 1'b0;
+  bit    core_reset_window = 1'b1;
+  bit    fabric_reset_window = 1'b1;
+  longint core_cycle = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    if (error_count >= 5) begin
+      $display("BENCH FAIL: stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  // watchdog
+  real watchdog_us = 200.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s did not finish within %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core-side monitors
+  // ---------------------------------------------------------------------------
+
+  logic [75:0] expect_memory [0:EXPECT_DEPTH-1];
+  int    expect_index = 0;
+  int    beats_checked = 0;
+  int    beat_in_matrix = 0;
+  int    matrices_taken = 0;
+  int    beats_accepted = 0;
+  int    snapshots_accepted = 0;
+  int    stall_run = 0;
+
+  // matrix stream mode
+  int    mat_mode = MAT_ALWAYS;
+  int    mat_low_cycles = 0;
+  int    mat_high_cycles = 0;
+  int    mat_ready_percent = 100;
+  int    mat_phase = 0;
+
+  // hold until the queue is full
+  int    hold_base = 0;
+
+  // snap_tready must stay high with a beat on offer until floor_count more snapshots are in
+  bit    floor_active = 1'b0;
+  int    floor_base = 0;
+  int    floor_count = 0;
+
+  // snap_tready must stay low while the ingest is disabled
+  bit    ready_low_expected = 1'b0;
+
+  // previous matrix beat, for the hold rule
+  bit          mat_waiting = 1'b0;
+  logic [63:0] mat_waiting_data;
+  logic        mat_waiting_last;
+  logic [6:0]  mat_waiting_user;
+
+  // pass-through history
+  logic [71:0] cube_history [0:3];
+  int          cube_driven = 0;
+
+  // BIST reference memory and read pipeline
+  logic [31:0] bist_memory [0:7][0:1][0:255];
+  bit          bist_known [0:7][0:1][0:255];
+  bit          bist_read_valid [1:3];
+  logic [31:0] bist_read_word [1:3];
+  bit          bist_read_known [1:3];
+  int          bist_checked = 0;
+  bit          bist_blocked = 1'b0;
+  bit          bist_visible_valid = 1'b0;
+  bit          bist_visible_known = 1'b0;
+  logic [31:0] bist_visible_word;
+
+  initial begin
+    for (int sel = 0; sel < 8; sel++)
+      for (int half = 0; half < 2; half++)
+        for (int address = 0; address < 256; address++)
+          bist_known[sel][half][address] = 1'b0;
+    for (int stage = 1; stage <= 3; stage++)
+      bist_read_valid[stage] = 1'b0;
+  end
+
+  function automatic string beat_text(input logic last, input logic [6:0] user, input logic [63:0] data);
+    return $sformatf("last %0d det %0d data %016h", last, user, data);
+  endfunction
+
+  // Outputs are sampled at the falling edge, where they hold the values that the next rising edge takes.
+  always @(negedge core_clk) begin
+    logic [75:0] entry;
+    logic [71:0] cube_now;
+    logic        read_now;
+    logic [31:0] read_word;
+    logic        read_known;
+    int          half;
+
+    // pass-through, two cycles
+    cube_now = {cube_out_side, cube_out_data};
+    if (cube_driven >= 3 && cube_now !== cube_history[(cube_driven - 3) % 4])
+      fail($sformatf("cube_out %018h, expected %018h", cube_now, cube_history[(cube_driven - 3) % 4]));
+
+    if (monitors_on) begin
+      // outputs held low in core reset
+      if (core_reset_window) begin
+        if (snap_tready !== 1'b0)
+          fail("snap_tready high in core reset");
+        if (mat_tvalid !== 1'b0)
+          fail("mat_tvalid high in core reset");
+        mat_waiting = 1'b0;
+      end else begin
+        // a matrix beat on offer holds until taken
+        if (mat_waiting) begin
+          if (mat_tvalid !== 1'b1)
+            fail("mat_tvalid fell before the beat was taken");
+          else if (mat_tdata !== mat_waiting_data || mat_tlast !== mat_waiting_last || mat_tuser !== mat_waiting_user)
+            fail($sformatf("matrix beat changed while waiting: %s, was %s",
+                           beat_text(mat_tlast, mat_tuser, mat_tdata),
+                           beat_text(mat_waiting_last, mat_waiting_user, mat_waiting_data)));
+        end
+        mat_waiting = mat_tvalid === 1'b1 && mat_tready !== 1'b1;
+        mat_waiting_data = mat_tdata;
+        mat_waiting_last = mat_tlast;
+        mat_waiting_user = mat_tuser;
+
+        // scoreboard
+        if (mat_tvalid === 1'b1 && mat_tready === 1'b1) begin
+          entry = expect_memory[expect_index];
+          if (entry[75:72] != EXPECT_BEAT) begin
+            fail($sformatf("unexpected matrix beat %s after matrix %0d", beat_text(mat_tlast, mat_tuser, mat_tdata),
+                           matrices_taken));
+          end else begin
+            if ({mat_tlast, mat_tuser, mat_tdata} !== entry[71:0])
+              fail($sformatf("matrix %0d beat %0d: got %s, expected %s", matrices_taken, beat_in_matrix,
+                             beat_text(mat_tlast, mat_tuser, mat_tdata), beat_text(entry[71], entry[70:64], entry[63:0])));
+            expect_index++;
+            beats_checked++;
+          end
+          beat_in_matrix++;
+          if (mat_tlast === 1'b1) begin
+            matrices_taken++;
+            beat_in_matrix = 0;
+          end
+        end
+
+        // snapshot stream
+        if (snap_tvalid === 1'b1 && snap_tready === 1'b1) begin
+          beats_accepted++;
+          if (snap_tlast)
+            snapshots_accepted++;
+        end
+        if (floor_active && snapshots_accepted - floor_base >= floor_count)
+          floor_active = 1'b0;
+        if (snap_tvalid === 1'b1 && snap_tready !== 1'b1) begin
+          stall_run++;
+          if (floor_active)
+            fail($sformatf("snap_tready low after %0d snapshots, before the queue can be full",
+                           snapshots_accepted - floor_base));
+        end else begin
+          stall_run = 0;
+        end
+        if (ready_low_expected && snap_tready !== 1'b0)
+          fail("snap_tready high while the ingest is disabled");
+      end
+
+      // BIST read word, shown from just after edge n + 3
+      if (bist_blocked) begin
+        bist_visible_valid = 1'b0;
+        for (int stage = 1; stage <= 3; stage++)
+          bist_read_valid[stage] = 1'b0;
+      end
+      if (bist_visible_valid && bist_visible_known) begin
+        if (bist_rdata !== bist_visible_word)
+          fail($sformatf("bist_rdata %08h, expected %08h", bist_rdata, bist_visible_word));
+        bist_checked++;
+      end
+      if (bist_read_valid[3]) begin
+        bist_visible_valid = 1'b1;
+        bist_visible_known = bist_read_known[3];
+        bist_visible_word = bist_read_word[3];
+      end
+      half = (bist_sel >= 4) ? int'(bist_upper) : 0;
+      read_now = bist_en === 1'b1 && bist_re === 1'b1 && bist_we !== 1'b1 && !bist_blocked;
+      read_word = bist_memory[bist_sel][half][bist_addr];
+      read_known = bist_known[bist_sel][half][bist_addr];
+      if (bist_en === 1'b1 && bist_we === 1'b1 && bist_re !== 1'b1 && !bist_blocked) begin
+        bist_memory[bist_sel][half][bist_addr] = bist_wdata;
+        bist_known[bist_sel][half][bist_addr] = 1'b1;
+      end
+      for (int stage = 3; stage > 1; stage--) begin
+        bist_read_valid[stage] = bist_read_valid[stage - 1];
+        bist_read_word[stage] = bist_read_word[stage - 1];
+        bist_read_known[stage] = bist_read_known[stage - 1];
+      end
+      bist_read_valid[1] = read_now;
+      bist_read_word[1] = read_word;
+      bist_read_known[1] = read_known;
+    end
+
+  end
+
+  always @(posedge core_step) begin
+    logic [71:0] cube_new;
+    core_cycle++;
+
+    // random pass-through data
+    cube_new = {$urandom, $urandom, $urandom};
+    cube_in_data <= cube_new[63:0];
+    cube_in_side <= cube_new[71:64];
+    cube_history[cube_driven % 4] = cube_new;
+    cube_driven++;
+
+    // east stream flow control
+    case (mat_mode)
+      MAT_ALWAYS: mat_tready <= 1'b1;
+      MAT_PERIODIC: begin
+        mat_tready <= mat_phase >= mat_low_cycles;
+        mat_phase = (mat_phase + 1) % (mat_low_cycles + mat_high_cycles);
+      end
+      MAT_RANDOM: mat_tready <= $urandom_range(99) < mat_ready_percent;
+      default: mat_tready <= 1'b0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register-side monitors
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] irq_enable_shadow = 3'b0;
+  logic [2:0] irq_status_shadow = 3'b0;
+  bit         irq_known = 1'b0;
+  bit         quiet = 1'b0;
+  int         irq_stable = 0;
+  int         irq_checked = 0;
+
+  function automatic void irq_changed();
+    irq_stable = 0;
+  endfunction
+
+  always @(negedge fabric_clk) begin
+    if (monitors_on) begin
+      if (ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout low");
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp not OKAY");
+      if (fabric_reset_window && irq !== 1'b0)
+        fail("irq high in fabric reset");
+      if (!fabric_reset_window && irq_stable >= 3) begin
+        if (irq_enable_shadow == 3'b0 && irq !== 1'b0)
+          fail("irq high with IRQ_ENABLE clear");
+        else if (irq_known && irq !== |(irq_status_shadow & irq_enable_shadow))
+          fail($sformatf("irq %0d with IRQ_STATUS %0h and IRQ_ENABLE %0h", irq, irq_status_shadow, irq_enable_shadow));
+        if (irq_known)
+          irq_checked++;
+      end
+      irq_stable++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB master
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic        select;
+    logic [1:0]  trans;
+    logic        ready;
+    logic [2:0]  size;
+  } transfer_t;
+
+  transfer_t   transfers [0:15];
+  logic [31:0] read_data [0:15];
+  bit          ahb_busy = 1'b0;
+
+  function automatic transfer_t transfer(input logic write, input int index, input logic [31:0] data = 0);
+    transfer_t item;
+    item.write = write;
+    item.address = 12'(index * 4);
+    item.data = data;
+    item.select = 1'b1;
+    item.trans = 2'b10;
+    item.ready = 1'b1;
+    item.size = 3'b010;
+    return item;
+  endfunction
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= '0;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'b010;
+    ahb_hready <= 1'b1;
+  endtask
+
+  task automatic ahb_acquire();
+    while (ahb_busy)
+      @(posedge fabric_step);
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_busy = 1'b0;
+  endtask
+
+  // Issue transfers[0:count-1] back to back. Call just after a fabric_clk edge.
+  task automatic ahb_run(input int count);
+    for (int n = 0; n <= count; n++) begin
+      if (n < count) begin
+        ahb_hsel <= transfers[n].select;
+        ahb_htrans <= transfers[n].trans;
+        ahb_haddr <= transfers[n].address;
+        ahb_hwrite <= transfers[n].write;
+        ahb_hsize <= transfers[n].size;
+        ahb_hready <= transfers[n].ready;
+      end else begin
+        ahb_idle();
+      end
+      if (n > 0)
+        ahb_hwdata <= transfers[n - 1].write ? transfers[n - 1].data : $urandom;
+      @(negedge fabric_clk);
+      if (n > 0)
+        read_data[n - 1] = ahb_hrdata;
+      @(posedge fabric_step);
+    end
+  endtask
+
+  task automatic ahb_sequence(input int count);
+    ahb_acquire();
+    @(posedge fabric_step);
+    ahb_run(count);
+    ahb_release();
+  endtask
+
+  task automatic write_register(input int index, input logic [31:0] value);
+    transfers[0] = transfer(1'b1, index, value);
+    ahb_sequence(1);
+  endtask
+
+  task automatic read_register(input int index, output logic [31:0] value);
+    transfers[0] = transfer(1'b0, index);
+    ahb_sequence(1);
+    value = read_data[0];
+  endtask
+
+  function automatic string register_name(input int index);
+    case (index)
+      CTRL: return "CTRL";
+      DET_COUNT: return "DET_COUNT";
+      GROUP_COUNT: return "GROUP_COUNT";
+      STATUS: return "STATUS";
+      ERROR: return "ERROR";
+      IRQ_ENABLE: return "IRQ_ENABLE";
+      IRQ_STATUS: return "IRQ_STATUS";
+      SNAPSHOT_COUNT: return "SNAPSHOT_COUNT";
+      MATRIX_COUNT: return "MATRIX_COUNT";
+      FRAME_COUNT: return "FRAME_COUNT";
+      DROP_COUNT: return "DROP_COUNT";
+      default: return $sformatf("offset %03h", index * 4);
+    endcase
+  endfunction
+
+  function automatic void compare(input string what, input logic [31:0] value, input logic [31:0] expected,
+                                  input logic [31:0] mask = 32'hFFFF_FFFF);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads %08h, expected %08h (mask %08h)", what, value, expected, mask));
+  endfunction
+
+  task automatic check_register(input int index, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF,
+                                input string context_text = "");
+    logic [31:0] value;
+    read_register(index, value);
+    compare({register_name(index), context_text}, value, expected, mask);
+  endtask
+
+  task automatic settle();
+    repeat (SETTLE_CYCLES) @(posedge fabric_step);
+    repeat (SETTLE_CYCLES) @(posedge core_step);
+  endtask
+
+  task automatic wait_not_busy(input string where_text);
+    logic [31:0] value;
+    int polls = 0;
+    settle();
+    forever begin
+      read_register(STATUS, value);
+      if (!value[3])
+        break;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("STATUS.BUSY still set %s", where_text));
+        break;
+      end
+      repeat (10) @(posedge fabric_step);
+    end
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Snapshot stream driver
+  // ---------------------------------------------------------------------------
+
+  logic [75:0] stimulus [0:STIM_DEPTH-1];
+  int    stimulus_index = 0;
+  bit    driver_aligned = 1'b0;
+  int    driver_snapshots = 0;
+  real   last_snapshot_time = 0.0;
+  int    snap_gap_percent = 0;
+  int    snap_gap_longest = 0;
+
+  // background count writes
+  logic [31:0] counts_queue [$];
+  int    counts_pending = 0;
+  real   counts_done_time = -1.0e9;
+
+  // values seen at the last sync point
+  logic [31:0] register_seen [0:REGISTER_TOTAL-1];
+  int    snapshots_at_sync = 0;
+  int    matrices_at_sync = 0;
+
+  // measurement window
+  real   measure_start_time = 0.0;
+  int    measure_start_snapshots = 0;
+
+  initial begin
+    forever begin
+      logic [31:0] counts;
+      wait (counts_queue.size() > 0);
+      counts = counts_queue.pop_front();
+      write_register(DET_COUNT, {16'b0, counts[31:16]});
+      write_register(GROUP_COUNT, {16'b0, counts[15:0]});
+      counts_done_time = $realtime;
+      counts_pending--;
+    end
+  end
+
+  task automatic wait_counts_written();
+    wait (counts_pending == 0);
+  endtask
+
+  // A frame mark must not arrive before new counts have crossed, or the model and the block would disagree.
+  task automatic wait_counts_settled();
+    wait_counts_written();
+    while ($realtime < counts_done_time + SETTLE_CYCLES * (core_period + fabric_period))
+      @(posedge core_step);
+  endtask
+
+  task automatic send_beat(input logic [63:0] data, input logic last, input logic user);
+    int waited = 0;
+    logic ready;
+    if (!driver_aligned)
+      @(posedge core_step);
+    if (snap_gap_percent > 0 && $urandom_range(99) < snap_gap_percent)
+      repeat ($urandom_range(snap_gap_longest, 1)) @(posedge core_step);
+    snap_tvalid <= 1'b1;
+    snap_tdata <= data;
+    snap_tlast <= last;
+    snap_tuser <= user;
+    do begin
+      @(negedge core_clk);
+      ready = snap_tready;
+      @(posedge core_step);
+      waited++;
+      if (waited > 30000) begin
+        fail($sformatf("snapshot beat %0d not taken within 30000 cycles", stimulus_index));
+        $finish;
+      end
+    end while (ready !== 1'b1);
+    snap_tvalid <= 1'b0;
+    snap_tdata <= {$urandom, $urandom};
+    snap_tlast <= $urandom;
+    snap_tuser <= $urandom;
+    driver_aligned = 1'b1;
+    if (last) begin
+      driver_snapshots++;
+      last_snapshot_time = $realtime;
+    end
+  endtask
+
+  // Wait until every expected beat before the next marker has been taken.
+  task automatic wait_for_marker(input string where_text);
+    longint start = core_cycle;
+    while (expect_memory[expect_index][75:72] != EXPECT_MARKER) begin
+      @(posedge core_step);
+      if (core_cycle - start > 60000) begin
+        fail($sformatf("matrices missing %s: %0d taken, next expected is entry %0d", where_text, matrices_taken,
+                       expect_index));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic sync_point();
+    wait_counts_written();
+    wait_for_marker($sformatf("at stimulus entry %0d", stimulus_index));
+    wait_not_busy($sformatf("at stimulus entry %0d", stimulus_index));
+    expect_index++;
+    snapshots_at_sync = snapshots_accepted;
+    matrices_at_sync = matrices_taken;
+    quiet = 1'b1;
+    driver_aligned = 1'b0;
+  endtask
+
+  task automatic activity();
+    quiet = 1'b0;
+    irq_known = 1'b0;
+  endtask
+
+  function automatic void note_write(input int index, input logic [31:0] value);
+    if (index == IRQ_ENABLE)
+      irq_enable_shadow = value[2:0];
+    if (index == IRQ_STATUS)
+      irq_status_shadow &= ~value[2:0];
+    irq_changed();
+  endfunction
+
+  task automatic check_step(input int index, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    if (index == STATUS) begin
+      expected = (expected & ~STATUS_SUBARRAY) | (32'(subarray) << 24);
+      mask = mask | STATUS_SUBARRAY;
+    end
+    read_register(index, value);
+    register_seen[index] = value;
+    compare($sformatf("%s at stimulus entry %0d", register_name(index), stimulus_index), value, expected, mask);
+    if (index == IRQ_STATUS && quiet && mask[2:0] == 3'b111) begin
+      irq_status_shadow = value[2:0];
+      irq_known = 1'b1;
+      irq_changed();
+    end
+  endtask
+
+  task automatic measure_stop(input logic figure);
+    int   snapshots = driver_snapshots - measure_start_snapshots;
+    real  cycles = (last_snapshot_time - measure_start_time) / core_period;
+    real  rate;
+    if (snapshots <= 0) begin
+      fail("empty measurement window");
+      return;
+    end
+    rate = cycles / snapshots;
+    $display("[%0.1f ns] %0d snapshots in %0.1f cycles, %0.3f cycles per snapshot", $realtime, snapshots, cycles, rate);
+    if (figure) begin
+      if (rate - $floor(rate) < 0.001)
+        $display("FIGURE cycles_per_snapshot %0d", int'($floor(rate)));
+      else
+        $display("FIGURE cycles_per_snapshot %0.3f", rate);
+    end
+    if (rate > cycles_per_snapshot + 0.001 || rate < cycles_per_snapshot - 0.001)
+      fail($sformatf("%0.3f cycles per snapshot, the specification states %0d", rate, cycles_per_snapshot));
+  endtask
+
+  string note_text = "";
+
+  task automatic run_stimulus();
+    logic [75:0] entry;
+    logic [3:0]  code;
+    logic [7:0]  argument;
+    logic [63:0] data;
+    string       file_name;
+
+    file_name = $sformatf("tests/cases/%s.stim.hex", test_name);
+    $readmemh(file_name, stimulus);
+    file_name = $sformatf("tests/cases/%s.l%0d.expect.hex", test_name, subarray);
+    $readmemh(file_name, expect_memory);
+    stimulus_index = 0;
+    expect_index = 0;
+    driver_aligned = 1'b0;
+
+    forever begin
+      entry = stimulus[stimulus_index];
+      code = entry[75:72];
+      argument = entry[71:64];
+      data = entry[63:0];
+      stimulus_index++;
+      case (code)
+        OP_BEAT: begin
+          if (argument[1])
+            wait_counts_settled();
+          activity();
+          send_beat(data, argument[0], argument[1]);
+        end
+        OP_COUNTS: begin
+          counts_pending++;
+          counts_queue.push_back(data[31:0]);
+        end
+        OP_SYNC: sync_point();
+        OP_CHECK: begin
+          wait_counts_written();
+          check_step(int'(argument), data[31:0], data[63:32]);
+          driver_aligned = 1'b0;
+        end
+        OP_WRITE: begin
+          wait_counts_written();
+          write_register(int'(argument), data[31:0]);
+          note_write(int'(argument), data[31:0]);
+          driver_aligned = 1'b0;
+        end
+        OP_GAP: begin
+          if (!driver_aligned)
+            @(posedge core_step);
+          repeat (data) @(posedge core_step);
+          driver_aligned = 1'b1;
+        end
+        OP_CORE_RESET: begin
+          activity();
+          fork
+            core_reset_sequence(int'(data));
+          join_none
+        end
+        OP_FABRIC_RESET: begin
+          activity();
+          fork
+            fabric_reset_sequence(data);
+          join_none
+        end
+        OP_MODE: set_mode(argument, data);
+        OP_MEASURE: begin
+          if (!argument[0]) begin
+            measure_start_time = last_snapshot_time;
+            measure_start_snapshots = driver_snapshots;
+          end else begin
+            measure_stop(argument[1]);
+          end
+        end
+        OP_ENABLE_PULSE: begin
+          activity();
+          fork
+            enable_pulse(int'(data));
+          join_none
+        end
+        OP_NOTE: begin
+          for (int n = 7; n >= 0; n--)
+            if (data[n * 8 +: 8] != 0)
+              note_text = {note_text, string'(data[n * 8 +: 8])};
+          if (argument[0]) begin
+            $display("[%0.1f ns] %s: %s", $realtime, test_name, note_text);
+            note_text = "";
+          end
+        end
+        OP_END: begin
+          wait_counts_written();
+          wait_for_marker("at the end");
+          repeat (300) @(posedge core_step);
+          if (mat_waiting)
+            fail("a matrix beat is still on offer at the end");
+          break;
+        end
+        default: begin
+          fail($sformatf("unknown stimulus entry %0d: %019h", stimulus_index - 1, entry));
+          $finish;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic set_mode(input logic [7:0] stream, input logic [63:0] data);
+    int kind = int'(data[39:32]);
+    int first = int'(data[31:16]);
+    int second = int'(data[15:0]);
+    if (stream == 1) begin
+      snap_gap_longest = first;
+      snap_gap_percent = kind == 0 ? 0 : second;
+      return;
+    end
+    if (stream == 2) begin
+      floor_base = snapshots_accepted;
+      floor_count = second;
+      floor_active = 1'b1;
+      return;
+    end
+    case (kind)
+      MAT_HOLD_UNTIL_STALL: fork
+        hold_until_stall(first, second);
+      join_none
+      MAT_PERIODIC: begin
+        mat_low_cycles = first;
+        mat_high_cycles = second;
+        mat_phase = 0;
+        mat_mode = MAT_PERIODIC;
+      end
+      MAT_RANDOM: begin
+        mat_ready_percent = second;
+        mat_mode = MAT_RANDOM;
+      end
+      default: mat_mode = kind;
+    endcase
+  endtask
+
+  // Hold mat_tready low until snap_tready has been low for stall_cycles, then count what the block took.
+  task automatic hold_until_stall(input int stall_cycles, input int expected);
+    logic [31:0] value;
+    longint start = core_cycle;
+    mat_mode = MAT_LOW;
+    hold_base = snapshots_accepted;
+    while (stall_run < stall_cycles) begin
+      @(posedge core_step);
+      if (core_cycle - start > 40000) begin
+        fail("snap_tready never fell with mat_tready held low");
+        $finish;
+      end
+    end
+    $display("[%0.1f ns] %s: snap_tready low after %0d snapshots with mat_tready held low", $realtime, test_name,
+             snapshots_accepted - hold_base);
+    if (snapshots_accepted - hold_base != expected)
+      fail($sformatf("%0d snapshots taken with mat_tready low, expected %0d (85 queued, 2 buffered)",
+                     snapshots_accepted - hold_base, expected));
+    settle();
+    read_register(STATUS, value);
+    compare("STATUS while the output is held", value, STATUS_ENABLED | STATUS_ALIGNED | STATUS_BUSY, 32'hE);
+    if (stall_run < stall_cycles)
+      fail("snap_tready rose while mat_tready was held low");
+    mat_mode = MAT_ALWAYS;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets and enable
+  // ---------------------------------------------------------------------------
+
+  // Called at a core_clk edge, so the next beat is on offer when the reset is asserted.
+  task automatic core_reset_sequence(input int hold);
+    logic [31:0] value;
+    longint start = core_cycle;
+    core_rst_n <= 1'b0;
+    core_reset_window <= 1'b1;
+    @(posedge core_step);
+    while (expect_memory[expect_index][75:72] != EXPECT_MARKER)
+      expect_index++;
+    expect_index++;
+    beat_in_matrix = 0;
+    beats_accepted = 0;
+    snapshots_accepted = 0;
+    matrices_taken = 0;
+    $display("[%0.1f ns] %s: core reset asserted for %0d cycles", $realtime, test_name, hold);
+    if (hold >= 20) begin
+      repeat (8) @(posedge fabric_step);
+      read_register(STATUS, value);
+      compare("STATUS in core reset", value, STATUS_CORE_IN_RESET, STATUS_CORE_IN_RESET);
+    end
+    while (core_cycle - start < hold)
+      @(posedge core_step);
+    core_rst_n <= 1'b1;
+    @(posedge core_step);
+    @(posedge core_step);
+    fork
+      begin
+        // register read in the first fabric cycle after the core reset ends
+        @(posedge fabric_step);
+        ahb_acquire();
+        transfers[0] = transfer(1'b0, STATUS);
+        ahb_run(1);
+        ahb_release();
+        compare("STATUS after core reset", read_data[0], 32'(subarray) << 24, STATUS_SUBARRAY);
+      end
+    join_none
+    @(posedge core_step);
+    core_reset_window <= 1'b0;
+  endtask
+
+  task automatic fabric_reset_sequence(input logic [63:0] restore);
+    int beats_at_reset;
+    int beats_stopped;
+    int snapshots_stopped;
+    logic [31:0] value;
+    logic [31:0] expected_status;
+    ahb_acquire();
+    @(posedge fabric_step);
+    fabric_rst_n <= 1'b0;
+    fabric_reset_window <= 1'b1;
+    irq_enable_shadow = 3'b0;
+    irq_status_shadow = 3'b0;
+    irq_changed();
+    beats_at_reset = beats_accepted;
+    $display("[%0.1f ns] %s: fabric reset asserted after %0d beats", $realtime, test_name, beats_at_reset);
+
+    // writes ignored and reads 0 in reset
+    @(posedge fabric_step);
+    transfers[0] = transfer(1'b1, CTRL, 32'h1);
+    transfers[1] = transfer(1'b0, CTRL);
+    transfers[2] = transfer(1'b1, IRQ_ENABLE, 32'h7);
+    transfers[3] = transfer(1'b0, DET_COUNT);
+    transfers[4] = transfer(1'b0, IRQ_ENABLE);
+    transfers[5] = transfer(1'b0, STATUS);
+    ahb_run(6);
+    for (int n = 1; n < 6; n += 1)
+      if (!transfers[n].write)
+        compare($sformatf("%s in fabric reset", register_name(int'(transfers[n].address) / 4)), read_data[n], 32'h0);
+    repeat (3) @(posedge fabric_step);
+
+    // release, then a write on the release edge and reads from the first cycle after it
+    fabric_rst_n <= 1'b1;
+    fabric_reset_window <= 1'b0;
+    @(posedge fabric_step);
+    transfers[0] = transfer(1'b1, DET_COUNT, 32'd7);
+    transfers[1] = transfer(1'b0, STATUS);
+    transfers[2] = transfer(1'b0, SNAPSHOT_COUNT);
+    transfers[3] = transfer(1'b0, DET_COUNT);
+    transfers[4] = transfer(1'b0, CTRL);
+    transfers[5] = transfer(1'b0, GROUP_COUNT);
+    transfers[6] = transfer(1'b0, IRQ_ENABLE);
+    transfers[7] = transfer(1'b0, IRQ_STATUS);
+    transfers[8] = transfer(1'b0, ERROR);
+    ahb_run(9);
+    compare("STATUS in the first cycle after fabric reset", read_data[1], 32'(subarray) << 24, 32'hFFFF_FFFE);
+    compare("SNAPSHOT_COUNT after fabric reset", read_data[2], 32'h0);
+    compare("DET_COUNT after fabric reset", read_data[3], 32'h1);
+    compare("CTRL after fabric reset", read_data[4], 32'h0);
+    compare("GROUP_COUNT after fabric reset", read_data[5], 32'h1);
+    compare("IRQ_ENABLE after fabric reset", read_data[6], 32'h0);
+    compare("IRQ_STATUS after fabric reset", read_data[7], 32'h0);
+    compare("ERROR after fabric reset", read_data[8], 32'h0);
+    ahb_release();
+
+    // the core stops at a snapshot boundary and sends what it holds
+    wait_not_busy("after fabric reset");
+    beats_stopped = beats_accepted;
+    snapshots_stopped = snapshots_accepted;
+    $display("[%0.1f ns] %s: ingest stopped after %0d beats", $realtime, test_name, beats_stopped);
+    if (beats_stopped % 6 != 0)
+      fail($sformatf("ingest stopped after %0d beats, inside a snapshot", beats_stopped));
+    if (beats_stopped - beats_at_reset > 12)
+      fail($sformatf("ingest took %0d beats after fabric reset", beats_stopped - beats_at_reset));
+    ready_low_expected = 1'b1;
+    expected_status = STATUS_ALIGNED | {register_seen[GROUP_COUNT][7:0], register_seen[DET_COUNT][7:0], 8'h0};
+    check_register(STATUS, expected_status, STATUS_APPLIED | 32'hF, " after fabric reset");
+    check_register(SNAPSHOT_COUNT, register_seen[SNAPSHOT_COUNT] + (snapshots_accepted - snapshots_at_sync), 32'hFFFF_FFFF,
+                   " after fabric reset");
+    check_register(MATRIX_COUNT, register_seen[MATRIX_COUNT] + (matrices_taken - matrices_at_sync), 32'hFFFF_FFFF,
+                   " after fabric reset");
+    check_register(FRAME_COUNT, register_seen[FRAME_COUNT], 32'hFFFF_FFFF, " after fabric reset");
+    check_register(DROP_COUNT, register_seen[DROP_COUNT], 32'hFFFF_FFFF, " after fabric reset");
+    check_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " after fabric reset");
+    check_register(ERROR, 32'h0, 32'hFFFF_FFFF, " after fabric reset");
+
+    // no event appears with every interrupt enabled
+    irq_status_shadow = 3'b0;
+    irq_known = 1'b1;
+    write_register(IRQ_ENABLE, 32'h7);
+    note_write(IRQ_ENABLE, 32'h7);
+    repeat (60) @(posedge fabric_step);
+    check_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " with interrupts enabled after fabric reset");
+
+    // restore the settings and enable again
+    write_register(DET_COUNT, {24'b0, restore[23:16]});
+    write_register(GROUP_COUNT, {24'b0, restore[15:8]});
+    write_register(IRQ_ENABLE, {24'b0, restore[7:0]});
+    note_write(IRQ_ENABLE, {24'b0, restore[7:0]});
+    if (beats_accepted != beats_stopped)
+      fail("ingest took beats while disabled after fabric reset");
+    ready_low_expected = 1'b0;
+    activity();
+    write_register(CTRL, 32'h1);
+    $display("[%0.1f ns] %s: enabled again after fabric reset", $realtime, test_name);
+  endtask
+
+  task automatic enable_pulse(input int cycles);
+    int beats_stopped;
+    logic [31:0] value;
+    wait_counts_written();
+    write_register(CTRL, 32'h0);
+    settle();
+    repeat (20) @(posedge core_step);
+    beats_stopped = beats_accepted;
+    if (beats_stopped % 6 != 0)
+      fail($sformatf("ingest stopped after %0d beats, inside a snapshot", beats_stopped));
+    ready_low_expected = 1'b1;
+    read_register(STATUS, value);
+    compare("STATUS while disabled", value, 32'h0, STATUS_ENABLED);
+    repeat (cycles) @(posedge core_step);
+    if (beats_accepted != beats_stopped)
+      fail("ingest took beats while disabled");
+    ready_low_expected = 1'b0;
+    $display("[%0.1f ns] %s: disabled for %0d cycles after %0d beats", $realtime, test_name, cycles, beats_stopped);
+    write_register(CTRL, 32'h1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register test
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_registers(input logic [31:0] values [0:REGISTER_TOTAL-1], input string where_text);
+    logic [31:0] value;
+    for (int index = 0; index < REGISTER_TOTAL; index++) begin
+      read_register(index, value);
+      if (index == STATUS)
+        compare({"STATUS ", where_text}, value, values[index], ~STATUS_APPLIED);
+      else
+        compare({register_name(index), " ", where_text}, value, values[index]);
+    end
+  endtask
+
+  task automatic register_test();
+    logic [31:0] reset_values [0:REGISTER_TOTAL-1];
+    logic [31:0] values [0:REGISTER_TOTAL-1];
+    logic [31:0] value;
+    int legal_det [10] = '{1, 2, 4, 8, 16, 32, 64, 128, 127, 85};
+    int illegal_det [5] = '{0, 129, 170, 255, 256};
+    int legal_group [4] = '{1, 2, 3, 4};
+    int illegal_group [5] = '{0, 5, 6, 7, 8};
+    logic [11:0] unmapped [10] = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800,
+                                   12'hFFC};
+
+    $display("[%0.1f ns] registers: reset values", $realtime);
+    for (int index = 0; index < REGISTER_TOTAL; index++)
+      reset_values[index] = 32'h0;
+    reset_values[DET_COUNT] = 32'h1;
+    reset_values[GROUP_COUNT] = 32'h1;
+    reset_values[STATUS] = 32'(subarray) << 24;
+    expect_registers(reset_values, "after reset");
+
+    $display("[%0.1f ns] registers: read and write", $realtime);
+    foreach (legal_det[n]) begin
+      write_register(DET_COUNT, legal_det[n]);
+      check_register(DET_COUNT, legal_det[n]);
+      write_register(DET_COUNT, 32'd9);
+      foreach (illegal_det[m]) begin
+        write_register(DET_COUNT, illegal_det[m]);
+        check_register(DET_COUNT, 32'd9, 32'hFFFF_FFFF, $sformatf(" after writing %0d", illegal_det[m]));
+      end
+    end
+    foreach (legal_group[n]) begin
+      write_register(GROUP_COUNT, legal_group[n]);
+      check_register(GROUP_COUNT, legal_group[n]);
+      foreach (illegal_group[m]) begin
+        write_register(GROUP_COUNT, illegal_group[m]);
+        check_register(GROUP_COUNT, legal_group[n], 32'hFFFF_FFFF, $sformatf(" after writing %0d", illegal_group[m]));
+      end
+    end
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      write_register(IRQ_ENABLE, pattern);
+      note_write(IRQ_ENABLE, pattern);
+      check_register(IRQ_ENABLE, pattern);
+    end
+    write_register(CTRL, 32'h1);
+    check_register(CTRL, 32'h1);
+    settle();
+    check_register(STATUS, STATUS_ENABLED, 32'hF, " after enable");
+    write_register(CTRL, 32'h0);
+    check_register(CTRL, 32'h0);
+    settle();
+    check_register(STATUS, 32'h0, 32'hF, " after disable");
+
+    // current values: DET 9, GROUP 4, IRQ_ENABLE 7
+    values = reset_values;
+    values[DET_COUNT] = 32'd9;
+    values[GROUP_COUNT] = 32'd4;
+    values[IRQ_ENABLE] = 32'h7;
+
+    $display("[%0.1f ns] registers: read-only, clear-on-write and unmapped", $realtime);
+    for (int index = STATUS; index < REGISTER_TOTAL; index++)
+      if (index != IRQ_ENABLE)
+        write_register(index, 32'hFFFF_FFFF);
+    foreach (unmapped[n]) begin
+      transfers[0] = transfer(1'b1, 0, 32'hFFFF_FFFF);
+      transfers[0].address = unmapped[n];
+      transfers[1] = transfers[0];
+      transfers[1].write = 1'b0;
+      transfers[2] = transfer(1'b1, 0, 32'h0000_0055);
+      transfers[2].address = unmapped[n] | 12'h004;
+      transfers[3] = transfers[2];
+      transfers[3].write = 1'b0;
+      ahb_sequence(4);
+      compare($sformatf("unmapped offset %03h", unmapped[n]), read_data[1], 32'h0);
+      compare($sformatf("unmapped offset %03h", unmapped[n] | 12'h004), read_data[3], 32'h0);
+    end
+    expect_registers(values, "after writes to read-only and unmapped offsets");
+
+    $display("[%0.1f ns] registers: transfer qualifiers", $realtime);
+    // byte offsets with bits [1:0] set
+    transfers[0] = transfer(1'b1, 0, 32'd33);
+    transfers[0].address = 12'h005;
+    transfers[1] = transfer(1'b0, 0);
+    transfers[1].address = 12'h006;
+    transfers[2] = transfer(1'b1, 0, 32'd3);
+    transfers[2].address = 12'h00B;
+    transfers[3] = transfer(1'b0, 0);
+    transfers[3].address = 12'h00B;
+    ahb_sequence(4);
+    compare("DET_COUNT at offset 006", read_data[1], 32'd33);
+    compare("GROUP_COUNT at offset 00B", read_data[3], 32'd3);
+    values[DET_COUNT] = 32'd33;
+    values[GROUP_COUNT] = 32'd3;
+    // transfers that are not taken
+    for (int kind = 0; kind < 4; kind++) begin
+      transfers[0] = transfer(1'b1, DET_COUNT, 32'd100);
+      case (kind)
+        0: transfers[0].select = 1'b0;
+        1: transfers[0].trans = 2'b00;
+        2: transfers[0].trans = 2'b01;
+        default: transfers[0].ready = 1'b0;
+      endcase
+      transfers[1] = transfer(1'b0, DET_COUNT);
+      ahb_sequence(2);
+      compare($sformatf("DET_COUNT after a write that is not taken (case %0d)", kind), read_data[1], 32'd33);
+    end
+    // sequential transfers and narrow sizes
+    transfers[0] = transfer(1'b1, DET_COUNT, 32'd64);
+    transfers[0].trans = 2'b11;
+    transfers[0].size = 3'b000;
+    transfers[1] = transfer(1'b0, DET_COUNT);
+    transfers[1].trans = 2'b11;
+    transfers[2] = transfer(1'b1, IRQ_ENABLE, 32'h0000_0005);
+    transfers[2].size = 3'b001;
+    transfers[3] = transfer(1'b0, IRQ_ENABLE);
+    transfers[4] = transfer(1'b1, DET_COUNT, 32'd100);
+    transfers[5] = transfer(1'b0, DET_COUNT);
+    transfers[6] = transfer(1'b1, DET_COUNT, 32'd50);
+    transfers[7] = transfer(1'b0, DET_COUNT);
+    transfers[8] = transfer(1'b0, GROUP_COUNT);
+    transfers[9] = transfer(1'b1, GROUP_COUNT, 32'd2);
+    transfers[10] = transfer(1'b1, CTRL, 32'd0);
+    transfers[11] = transfer(1'b0, GROUP_COUNT);
+    ahb_sequence(12);
+    note_write(IRQ_ENABLE, 32'h5);
+    compare("DET_COUNT after a sequential byte write", read_data[1], 32'd64);
+    compare("IRQ_ENABLE after a halfword write", read_data[3], 32'h5);
+    compare("DET_COUNT directly after a write", read_data[5], 32'd100);
+    compare("DET_COUNT directly after a second write", read_data[7], 32'd50);
+    compare("GROUP_COUNT in a burst", read_data[8], 32'd3);
+    compare("GROUP_COUNT after a write two cycles before", read_data[11], 32'd2);
+    values[DET_COUNT] = 32'd50;
+    values[GROUP_COUNT] = 32'd2;
+    values[IRQ_ENABLE] = 32'h5;
+    expect_registers(values, "after the transfer checks");
+
+    // back to reset values for the event checks
+    write_register(DET_COUNT, 32'd1);
+    write_register(GROUP_COUNT, 32'd1);
+    write_register(IRQ_ENABLE, 32'd0);
+    note_write(IRQ_ENABLE, 32'd0);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST test
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] bist_pattern(input int sel, input int half, input int address, input int round);
+    logic [31:0] word = {8'(sel * 37 + round * 11), 8'(address), 8'(half * 91 + round), 8'(address ^ 8'hA5)};
+    return (round % 2 == 1) ? ~word : word;
+  endfunction
+
+  task automatic bist_access(input int sel, input logic write, input logic read, input logic upper, input int address,
+                             input logic [31:0] data, input logic enable = 1'b1);
+    bist_en <= enable;
+    bist_sel <= 3'(sel);
+    bist_we <= write;
+    bist_re <= read;
+    bist_upper <= upper;
+    bist_addr <= 8'(address);
+    bist_wdata <= data;
+    @(posedge core_step);
+  endtask
+
+  task automatic bist_stop();
+    bist_en <= 1'b0;
+    bist_we <= 1'b0;
+    bist_re <= 1'b0;
+    @(posedge core_step);
+  endtask
+
+  task automatic bist_test();
+    @(posedge core_step);
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0.1f ns] bist: write round %0d", $realtime, round);
+      for (int sel = 0; sel < 8; sel++)
+        for (int half = 0; half < (sel >= 4 ? 2 : 1); half++)
+          for (int address = 0; address < 256; address++)
+            bist_access(sel, 1'b1, 1'b0, half[0], address, bist_pattern(sel, half, address, round));
+      $display("[%0.1f ns] bist: read round %0d", $realtime, round);
+      for (int sel = 0; sel < 8; sel++)
+        for (int half = 0; half < (sel >= 4 ? 2 : 1); half++)
+          for (int address = 0; address < 256; address++)
+            bist_access(sel, 1'b0, 1'b1, half[0], address, $urandom);
+      bist_stop();
+      repeat (6) @(posedge core_step);
+    end
+
+    $display("[%0.1f ns] bist: half writes, idle holds and disabled accesses", $realtime);
+    for (int sel = 4; sel < 8; sel++) begin
+      bist_access(sel, 1'b1, 1'b0, 1'b0, 17, 32'h1234_5678 + sel);
+      bist_access(sel, 1'b0, 1'b1, 1'b1, 17, 0);
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 17, 0);
+      bist_access(sel, 1'b1, 1'b0, 1'b1, 200, 32'h8765_4321 - sel);
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 200, 0);
+      bist_access(sel, 1'b0, 1'b1, 1'b1, 200, 0);
+    end
+    // the read word stays while BIST is idle or only writing
+    bist_stop();
+    repeat (8) @(posedge core_step);
+    for (int sel = 0; sel < 4; sel++)
+      bist_access(sel, 1'b1, 1'b0, 1'b0, 255 - sel, 32'hC0DE_0000 | sel);
+    repeat (6) @(posedge core_step);
+    // accesses without bist_en do nothing
+    for (int sel = 0; sel < 8; sel++) begin
+      bist_access(sel, 1'b1, 1'b0, 1'b0, 3, 32'hDEAD_BEEF, 1'b0);
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 5, 0, 1'b0);
+    end
+    repeat (6) @(posedge core_step);
+    for (int sel = 0; sel < 8; sel++) begin
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 3, 0);
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 255 - sel, 0);
+    end
+    // write then read the same word back to back
+    for (int sel = 0; sel < 8; sel++) begin
+      bist_access(sel, 1'b1, 1'b0, 1'b0, 77, 32'h5A5A_0000 | sel);
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 77, 0);
+    end
+    bist_stop();
+    repeat (10) @(posedge core_step);
+
+    // Writes in core reset and on its release edge are ignored, and the first cycle after it is served. The read word
+    // is not checked again until a read after the reset.
+    $display("[%0.1f ns] bist: accesses in core reset and in the first cycle after it", $realtime);
+    core_rst_n <= 1'b0;
+    core_reset_window <= 1'b1;
+    bist_blocked = 1'b1;
+    for (int n = 0; n < 6; n++)
+      bist_access(n % 8, 1'b1, 1'b0, 1'b0, 41, 32'hBAD0_0000 | n);
+    core_rst_n <= 1'b1;
+    bist_access(1, 1'b1, 1'b0, 1'b0, 42, 32'hBAD1_0000);
+    bist_access(2, 1'b1, 1'b0, 1'b0, 43, 32'hBAD2_0000);
+    bist_blocked = 1'b0;
+    bist_access(3, 1'b1, 1'b0, 1'b0, 44, 32'h600D_0044);
+    core_reset_window <= 1'b0;
+    for (int sel = 0; sel < 6; sel++)
+      bist_access(sel, 1'b0, 1'b1, 1'b0, 41, 0);
+    bist_access(1, 1'b0, 1'b1, 1'b0, 42, 0);
+    bist_access(2, 1'b0, 1'b1, 1'b0, 43, 0);
+    bist_access(3, 1'b0, 1'b1, 1'b0, 44, 0);
+    bist_stop();
+    repeat (10) @(posedge core_step);
+
+    // the reset is a real event
+    settle();
+    check_register(IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, " after core reset in the BIST run");
+    write_register(IRQ_STATUS, 32'h4);
+    check_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " after clearing");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] value;
+    int seed;
+
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    case (test_name)
+      "workload": watchdog_us = 400.0;
+      "count_change", "backpressure": watchdog_us = 300.0;
+      default: watchdog_us = 200.0;
+    endcase
+
+    // idle inputs, both resets asserted
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    snap_tvalid = 1'b0;
+    snap_tdata = '0;
+    snap_tlast = 1'b0;
+    snap_tuser = 1'b0;
+    mat_tready = 1'b1;
+    cube_in_data = '0;
+    cube_in_side = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    ahb_hready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
+    bist_en = 1'b0;
+    bist_sel = '0;
+    bist_we = 1'b0;
+    bist_re = 1'b0;
+    bist_upper = 1'b0;
+    bist_addr = '0;
+    bist_wdata = '0;
+
+    $display("[%0.1f ns] %s: reset, core period %0.3f ns", $realtime, test_name, core_period);
+    repeat (2) @(posedge core_step);
+    monitors_on = 1'b1;
+    repeat (10) @(posedge core_step);
+    core_rst_n <= 1'b1;
+    repeat (3) @(posedge core_step);
+    core_reset_window <= 1'b0;
+    repeat (4) @(posedge fabric_step);
+
+    // release the fabric reset and read from the release edge on
+    fabric_rst_n <= 1'b1;
+    fabric_reset_window <= 1'b0;
+    @(posedge fabric_step);
+    transfers[0] = transfer(1'b0, DET_COUNT);
+    transfers[1] = transfer(1'b0, DET_COUNT);
+    transfers[2] = transfer(1'b0, GROUP_COUNT);
+    transfers[3] = transfer(1'b0, STATUS);
+    ahb_acquire();
+    ahb_run(4);
+    ahb_release();
+    compare("DET_COUNT read on the fabric reset release edge", read_data[0], 32'h0);
+    compare("DET_COUNT in the first cycle after fabric reset", read_data[1], 32'h1);
+    compare("GROUP_COUNT after fabric reset", read_data[2], 32'h1);
+    compare("STATUS after fabric reset", read_data[3], 32'h0, 32'h00FF_FFFE & ~STATUS_APPLIED);
+    settle();
+    read_register(STATUS, value);
+    subarray = int'(value[27:24]);
+    if (subarray != 3 && subarray != 4) begin
+      fail($sformatf("STATUS.SUBARRAY reads %0d", subarray));
+      subarray = 3;
+    end
+    cycles_per_snapshot = 2 * (13 - subarray);
+    compare("STATUS after reset", value, 32'h0, 32'h00FF_FFFF & ~STATUS_APPLIED);
+    check_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " after reset");
+    irq_known = 1'b1;
+    irq_changed();
+    $display("[%0.1f ns] %s: L = %0d", $realtime, test_name, subarray);
+
+    case (test_name)
+      "registers": begin
+        register_test();
+        run_stimulus();
+      end
+      "bist": begin
+        bist_test();
+        run_stimulus();
+      end
+      "workload", "single_detection", "count_change", "backpressure", "framing", "core_reset", "fabric_reset",
+      "extremes", "random_stalls":
+        run_stimulus();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (error_count == 0) begin
+      $display("[%0.1f ns] %s: %0d matrix beats, %0d interrupt cycles and %0d BIST read cycles checked", $realtime,
+               test_name, beats_checked, irq_checked, bist_checked);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
