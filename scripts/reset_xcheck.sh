@@ -6,19 +6,34 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/xcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
+cd "$root"
 
 # Take the RTL file list from design.json
 files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 
+# Elaborate with Yosys first, since Icarus rejects some SystemVerilog that the RTL uses
+echo "reset_xcheck: elaborating the RTL with Yosys"
+yosys -q -l "$out/elaborate.log" -p "
+    read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_slang --top arlon_cov --ignore-assertions $files
+    hierarchy -top arlon_cov
+    proc
+    opt_clean
+    write_verilog -noattr $out/arlon_cov_elaborated.v
+"
+
 echo "reset_xcheck: compiling with Icarus"
-cd "$root"
 iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s reset_xcheck_tb \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $files tests/reset_xcheck_tb.sv
+    "$out/arlon_cov_elaborated.v" tests/reset_xcheck_tb.sv 2>&1 | grep -v "sorry: ifnone" || true
+test -s "$out/xcheck.vvp"
 
 echo "reset_xcheck: simulating"
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"

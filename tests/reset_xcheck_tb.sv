@@ -72,12 +72,13 @@ module reset_xcheck_tb;
     );
 
     task automatic check_control(input string phase);
-        if ($isunknown({snap_tready, mat_tvalid, ahb_hreadyout, ahb_hresp, irq})) begin
+        // Reduce with XOR, because Icarus mis-evaluates $isunknown of a concatenation
+        if ((^{snap_tready, mat_tvalid, ahb_hreadyout, ahb_hresp, irq}) === 1'bx) begin
             $display("XCHECK FAIL %s at %0t: snap_tready=%b mat_tvalid=%b ahb_hreadyout=%b ahb_hresp=%b irq=%b",
                      phase, $time, snap_tready, mat_tvalid, ahb_hreadyout, ahb_hresp, irq);
             failures++;
         end
-        if (mat_tvalid === 1'b1 && $isunknown({mat_tlast, mat_tuser})) begin
+        if (mat_tvalid === 1'b1 && (^{mat_tlast, mat_tuser}) === 1'bx) begin
             $display("XCHECK FAIL %s at %0t: mat_tlast or mat_tuser unknown while valid", phase, $time);
             failures++;
         end
