@@ -256,7 +256,7 @@ Offset Name           Access Reset    Fields
 0x00   CTRL           RW     0        [0] ENABLE
 0x04   DET_COUNT      RW     1        [7:0] detections per group, 1 to 128
 0x08   GROUP_COUNT    RW     1        [2:0] chirp groups per frame, 1 to 4
-0x0C   STATUS         RO     0        see below
+0x0C   STATUS         RO     L << 24  see below
 0x10   ERROR          W1C    0        [0] TLAST_EARLY, [1] TLAST_LATE,
                                       [2] MARK_INSIDE, [3] MARK_MISSING
 0x14   IRQ_ENABLE     RW     0        [0] ERROR, [1] FRAME_DONE, [2] CORE_RESET
@@ -267,8 +267,9 @@ Offset Name           Access Reset    Fields
 0x28   DROP_COUNT     RO     0        [31:0] beats dropped by the ingest
 ====== ============== ====== ======== ============================================
 
-A write of 0 or of more than 128 to ``DET_COUNT``, or of 0 or more than 4 to
-``GROUP_COUNT``, is ignored and the register keeps its value.
+A write whose 32-bit value is 0 or more than 128 to ``DET_COUNT``, or 0 or
+more than 4 to ``GROUP_COUNT``, is ignored and the register keeps its value.
+The whole word is checked, so a write of 0x105 to ``DET_COUNT`` is ignored.
 
 STATUS fields:
 
@@ -299,7 +300,17 @@ handshake that repeats without pause. A register write reaches the core, and
 a core event or count reaches the registers, within 40 ``fabric_clk`` plus 40
 ``core_clk`` cycles. Events that happen in the core between two transfers are
 all delivered by the next one, each at most once. A reset of either domain
-alone never creates an event that did not happen.
+alone never creates an event that did not happen. Three cases lose events or
+show older status, and software must allow for them:
+
+* events pending in the core when a core reset starts are lost,
+* events in the core while it sees the fabric domain in reset are dropped,
+* a transfer that the core acknowledged just before its own reset may still
+  complete and deliver the status from before that reset.
+
+If the core is in reset when a fabric reset ends, ``STATUS.CORE_IN_RESET``
+reads 0 for about two ``fabric_clk`` cycles, then rises and sets
+``IRQ_STATUS.CORE_RESET``.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -364,6 +375,9 @@ to a partial bank changes only the chosen half.
 
 ``bist_we`` and ``bist_re`` together are not allowed. The read word is then
 undefined, and on a partial bank the write may not take place.
+
+``bist_rdata`` is 0 after a core reset. BIST accesses sampled during a core
+reset are ignored.
 
 While ``bist_en`` is high the selected macro serves only the BIST port.
 Functional reads and writes to it are lost, so BIST must be used with the
