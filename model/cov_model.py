@@ -310,7 +310,6 @@ class Scenario:
         self.stim = []
         self.expect = {length: [] for length in SUBARRAY_LENGTHS}
         self.engines = {length: Engine(length, self.emit) for length in SUBARRAY_LENGTHS}
-        self.mark_pending = False
 
     # output side
 
@@ -380,12 +379,11 @@ class Scenario:
         self.each_engine("write", IRQ_ENABLE, irq_enable)
         self.each_engine("write", CTRL, 1)
 
-    def sync(self, check=True):
+    def sync(self):
         self.op(OP_SYNC)
         self.marker()
         self.each_engine("sync")
-        if check:
-            self.check_registers()
+        self.check_registers()
 
     def check(self, index, value, mask=MASK32):
         self.op(OP_CHECK, index, ((mask & MASK32) << 32) | (value & MASK32))
@@ -407,10 +405,11 @@ class Scenario:
     def random_elements(self):
         return [(self.rng.randint(-2048, 2047), self.rng.randint(-2048, 2047)) for _ in range(12)]
 
-    def snapshot(self, elements=None, mark=False, junk=True, beats=None):
-        """Send one snapshot. beats, if given, is a list of (last, user) that overrides the framing."""
+    def snapshot(self, elements=None, mark=False, beats=None):
+        """Send one snapshot, with random bits in the ignored fields. beats, if given, is a list of
+        (last, user) that overrides the framing."""
         elements = elements or self.random_elements()
-        data = snapshot_beats(elements, self.rng if junk else None)
+        data = snapshot_beats(elements, self.rng)
         framing = beats or [(int(k == 5), int(mark and k == 0)) for k in range(6)]
         for k, (last, user) in enumerate(framing):
             value = data[k % 6] if k < 6 else self.rng.getrandbits(64)

@@ -310,7 +310,9 @@ module arlon_cov_tb;
 
       // BIST read word, shown from just after edge n + 3
       if (bist_blocked) begin
-        bist_visible_valid = 1'b0;
+        bist_visible_valid = 1'b1;
+        bist_visible_known = 1'b1;
+        bist_visible_word = 32'h0;
         for (int stage = 1; stage <= 3; stage++)
           bist_read_valid[stage] = 1'b0;
       end
@@ -1042,9 +1044,9 @@ module arlon_cov_tb;
     logic [31:0] values [0:REGISTER_TOTAL-1];
     logic [31:0] value;
     int legal_det [10] = '{1, 2, 4, 8, 16, 32, 64, 128, 127, 85};
-    int illegal_det [5] = '{0, 129, 170, 255, 256};
+    logic [31:0] illegal_det [8] = '{0, 129, 170, 255, 256, 32'h105, 32'h180, 32'hFFFF_FF01};
     int legal_group [4] = '{1, 2, 3, 4};
-    int illegal_group [5] = '{0, 5, 6, 7, 8};
+    logic [31:0] illegal_group [7] = '{0, 5, 6, 7, 8, 32'h102, 32'h8000_0003};
     logic [11:0] unmapped [10] = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800,
                                    12'hFFC};
 
@@ -1063,7 +1065,7 @@ module arlon_cov_tb;
       write_register(DET_COUNT, 32'd9);
       foreach (illegal_det[m]) begin
         write_register(DET_COUNT, illegal_det[m]);
-        check_register(DET_COUNT, 32'd9, 32'hFFFF_FFFF, $sformatf(" after writing %0d", illegal_det[m]));
+        check_register(DET_COUNT, 32'd9, 32'hFFFF_FFFF, $sformatf(" after writing %08h", illegal_det[m]));
       end
     end
     foreach (legal_group[n]) begin
@@ -1071,7 +1073,7 @@ module arlon_cov_tb;
       check_register(GROUP_COUNT, legal_group[n]);
       foreach (illegal_group[m]) begin
         write_register(GROUP_COUNT, illegal_group[m]);
-        check_register(GROUP_COUNT, legal_group[n], 32'hFFFF_FFFF, $sformatf(" after writing %0d", illegal_group[m]));
+        check_register(GROUP_COUNT, legal_group[n], 32'hFFFF_FFFF, $sformatf(" after writing %08h", illegal_group[m]));
       end
     end
     for (int pattern = 0; pattern < 8; pattern++) begin
@@ -1258,7 +1260,7 @@ module arlon_cov_tb;
     repeat (10) @(posedge core_step);
 
     // Writes in core reset and on its release edge are ignored, and the first cycle after it is served. The read word
-    // is not checked again until a read after the reset.
+    // is 0 from the reset until a read after it.
     $display("[%0.1f ns] bist: accesses in core reset and in the first cycle after it", $realtime);
     core_rst_n <= 1'b0;
     core_reset_window <= 1'b1;
