@@ -102,12 +102,12 @@ foreach inst [$block getInsts] {
 if {$intruders} { fail "$intruders cells inside the $halo um macro keep-outs" } else { pass "no cell inside the $halo um macro keep-outs" }
 
 # Pins by side and position
-set column_x0 $core_x1
-set column_x1 $core_x0
+set column_x0 $core_x0
+set column_x1 $core_x1
 foreach inst $macros {
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq $queue_master} {
-        set column_x0 [expr {min($column_x0, [microns [$box xMax]])}]
+        set column_x0 [expr {max($column_x0, [microns [$box xMax]])}]
     } else {
         set column_x1 [expr {min($column_x1, [microns [$box xMin]])}]
     }
