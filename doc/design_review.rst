@@ -30,7 +30,7 @@ it.
      - ``+test=single_detection`` (DET_COUNT = 1 with GROUP_COUNT 2 to 4 and
        gaps of 0 to 8 cycles, bit-exact sums and 20 cycles per snapshot, and
        DET_COUNT = 2 back to back)
-     - not run
+     - passes (bench, commit ae69192)
    * - R2
      - The stream had no framing. A core reset after beat 3 of a snapshot let
        the upstream resend beat 4 as beat 1, and every later snapshot
@@ -43,7 +43,7 @@ it.
      - ``+test=framing`` (``snap_tlast`` early and late, frame mark inside a
        frame and missing), ``+test=core_reset`` (core reset alone in
        mid-snapshot)
-     - not run
+     - passes (bench, commit ae69192)
    * - R3
      - Counts took effect in mid-frame. DET_COUNT written from 100 to 40 while
        the sequencer was at group 1, detection 50 mislabelled the rest of the
@@ -54,7 +54,7 @@ it.
        The applied counts are readable in STATUS.
      - ``+test=count_change`` (counts changed between back-to-back frames and
        written during a frame)
-     - not run
+     - passes (bench, commit ae69192)
    * - R4
      - ``mat_tready`` held low. A result arrives 25 cycles after its snapshot
        starts, but snapshots start every 20. Admission by free entries let in
@@ -64,7 +64,7 @@ it.
        in flight.
      - ``+test=backpressure`` (``mat_tready`` low for longer than the queue
        takes to fill, no matrix lost or repeated)
-     - not run
+     - passes (bench, commit ae69192)
    * - R5
      - At L = 3 and p = 9 the unused fourth read hit word 0 of the next slot,
        which port A may write in the same cycle. The macro has no collision
@@ -74,7 +74,7 @@ it.
      - Assertion in the queue bank wrapper, where a read and a write of one
        word in one cycle fail the run, in every RTL run, together with the
        port B enables
-     - not run
+     - passes (bench, commit ae69192)
    * - R6
      - Toggle synchronizers and a one-sided reset. With an odd event count, a
        fabric reset cleared the last-seen flop while the core toggle stayed
@@ -85,7 +85,7 @@ it.
      - ``+test=fabric_reset`` and ``+test=core_reset`` (each reset alone with
        an odd event count, and a register read in the first cycle after the
        reset ends)
-     - not run
+     - passes (bench, commit ae69192)
    * - R7
      - The centre column could not hold the MAC array. 1,825 um less 1,487 um
        of macros left 338 um, or 298 um inside halos, while the array at
@@ -97,7 +97,7 @@ it.
        bands. The column width is derived from the outline.
      - Placement record under ``runs/`` (density per region and the layout
        picture)
-     - not run
+     - read at run 2: centre column 50.5%, between rows 2 and 3 54.5%
    * - R8
      - North-south wires exceeded the routable path. Only Metal2 and Metal4 in
        the centre column cross between the halves, about 700 tracks each, and
@@ -109,7 +109,7 @@ it.
        is read at global route before the outline is frozen.
      - Global-route record under ``runs/`` (congestion and overflow of the
        centre column, layout picture)
-     - not run
+     - open: run 2 overflows over the middle macro rows, not in the centre column
    * - R9
      - ``bist_`` inputs ended at macros clocked about 0.7 ns early. The first
        registers on those port paths missed the port-register skew limit of
@@ -129,9 +129,12 @@ it.
      - Sign-off hold at the slow and fast corners
      - not run
 
-None of these tests and runs has run yet. The testbench, the placement and
-global-route records and the first full sign-off run are still to come, and
-each row stays open until its check passes. The other testbench runs
+The bench rows passed in the sign-off bench run at commit ae69192, where the
+R5 assertion never fired. R7 and R8 were read at the first placement (run 2
+in ``runs/``): the density is moderate everywhere, and the centre column has
+room for its crossings (649 of 831 Metal4 tracks at the worst row), but nets
+that join the two bands beside a macro column overflow over the middle macro
+rows, so R8 stays open. R9 and R10 wait for the first full sign-off run. The other testbench runs
 (``+test=workload``, ``+test=extremes``, ``+test=registers``, ``+test=bist``
 and ``+test=random_stalls``) cover the rest of the specification and are not
 tied to a finding.
