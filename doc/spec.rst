@@ -56,8 +56,8 @@ R0           Word address and port B enable to the L    Queue bank macros       
              banks that hold the window
 R1           SRAM read, 5.32 ns clock-to-output at the  Read registers in the bank     At each bank's data pins, in band
              slow corner                                wrapper                        A (banks 0, 1) or B (banks 2, 3)
-X            Rotate by p mod 4. On odd cycles reverse   Operand registers, L lanes of  Die centre
-             the lanes and negate Q at 13 bits          26 bits
+X            Rotate by p mod 4. On odd cycles reverse   Operand registers, one copy    Die centre
+             the lanes and negate Q at 13 bits          of each lane per MAC cell
 M1           Partial products and first compression     Partial-product registers      MAC array, die centre
 M2           Final compression to products              Product registers              MAC array, die centre
 A            Complex combine and 32-bit accumulate      Accumulators (288 (512) bits)  MAC array, die centre
@@ -66,6 +66,12 @@ A            Complex combine and 32-bit accumulate      Accumulators (288 (512) 
 The split of the multiply between M1 and M2 is chosen in the RTL to balance
 the two stages. A snapshot's result reaches the output buffer 2P + 6 cycles
 after its first read, 26 (24) cycles in all.
+
+Each MAC cell has its own copy of the operand registers that it reads (nine
+copies of a 26-bit lane at L = 3, sixteen at L = 4), all loaded in the same
+cycle from the same crossbar logic. A shared register would drive about 130
+partial-product gates across the array, and its buffer tree cost 2.6 ns at the
+first placement. Synthesis is told to keep the copies.
 
 Stage X is exactly one cycle. It cannot be a multicycle path because the
 window position and the direction change on every cycle. An immediate

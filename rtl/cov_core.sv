@@ -86,8 +86,8 @@ module cov_core #(
     logic            reader_busy;
 
     // operands and array
-    logic [L-1:0][12:0] lane_i;
-    logic [L-1:0][12:0] lane_q;
+    logic [L-1:0][L-1:0][12:0] lane_i;
+    logic [L-1:0][L-1:0][12:0] lane_q;
     logic               operand_valid;
     logic               operand_first;
     logic               operand_last;

@@ -14,9 +14,9 @@ module cov_crossbar #(
     input  logic [L-1:0][3:0]       lane_select,
     input  logic                    conjugate,
 
-    // operand registers
-    output logic [L-1:0][12:0]      lane_i,
-    output logic [L-1:0][12:0]      lane_q,
+    // operand registers, where copy k of each lane serves the cells that pair it with lane k
+    output logic [L-1:0][L-1:0][12:0] lane_i,
+    output logic [L-1:0][L-1:0][12:0] lane_q,
     output logic                    operand_valid,
     output logic                    operand_first,
     output logic                    operand_last
@@ -47,8 +47,19 @@ module cov_crossbar #(
         return {in_phase, quadrature};
     endfunction
 
+    logic [L-1:0][12:0] window_i;
+    logic [L-1:0][12:0] window_q;
+
+    assign {window_i, window_q} = window_lanes(read_data, lane_select, conjugate);
+
+    // Load every copy from the one crossbar. Keep stops synthesis from merging the copies
+    // back into one register per lane, whose fanout across the array limited stage M1.
+    (* keep *)
     always_ff @(posedge clk) begin
-        {lane_i, lane_q} <= window_lanes(read_data, lane_select, conjugate);
+        for (int copy = 0; copy < L; copy++) begin
+            lane_i[copy] <= window_i;
+            lane_q[copy] <= window_q;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -63,11 +74,13 @@ module cov_crossbar #(
         end
     end
 
-    // Check the fixed one-cycle latency of stage X
+    // Check the fixed one-cycle latency of stage X in every copy
     always_ff @(posedge clk) begin
         if (operand_valid) begin
-            assert ({lane_i, lane_q} == window_lanes($past(read_data), $past(lane_select), $past(conjugate)))
-            else $error("operand registers differ from the crossbar of the previous cycle");
+            for (int copy = 0; copy < L; copy++) begin
+                assert ({lane_i[copy], lane_q[copy]} == window_lanes($past(read_data), $past(lane_select), $past(conjugate)))
+                else $error("operand copy %0d differs from the crossbar of the previous cycle", copy);
+            end
         end
     end
 

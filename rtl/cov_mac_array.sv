@@ -8,9 +8,9 @@ module cov_mac_array #(
     input  logic                    rst_n,
     input  logic                    test_enable,
 
-    // operand registers
-    input  logic [L-1:0][12:0]      lane_i,
-    input  logic [L-1:0][12:0]      lane_q,
+    // operand registers, copy k of each lane for the cells that pair it with lane k
+    input  logic [L-1:0][L-1:0][12:0] lane_i,
+    input  logic [L-1:0][L-1:0][12:0] lane_q,
     input  logic                    operand_valid,
     input  logic                    operand_first,
     input  logic                    operand_last,
@@ -82,10 +82,10 @@ module cov_mac_array #(
                 ) u_cell (
                     .clk                (clk),
                     .accumulate_clk     (accumulate_clk),
-                    .row_i              (lane_i[i]),
-                    .row_q              (lane_q[i]),
-                    .column_i           (lane_i[i]),
-                    .column_q           (lane_q[i]),
+                    .row_i              (lane_i[i][i]),
+                    .row_q              (lane_q[i][i]),
+                    .column_i           (lane_i[i][i]),
+                    .column_q           (lane_q[i][i]),
                     .start_from_zero    (start_from_zero),
                     .start_from_preload (start_from_preload),
                     .preload            (preload_image[i]),
@@ -98,10 +98,10 @@ module cov_mac_array #(
                 ) u_cell (
                     .clk                (clk),
                     .accumulate_clk     (accumulate_clk),
-                    .row_i              (lane_i[i]),
-                    .row_q              (lane_q[i]),
-                    .column_i           (lane_i[j]),
-                    .column_q           (lane_q[j]),
+                    .row_i              (lane_i[j][i]),
+                    .row_q              (lane_q[j][i]),
+                    .column_i           (lane_i[i][j]),
+                    .column_q           (lane_q[i][j]),
                     .start_from_zero    (start_from_zero),
                     .start_from_preload (start_from_preload),
                     .preload            (preload_image[WORD+1:WORD]),

@@ -46,10 +46,10 @@ module cov_window_reader #(
     logic [1:0] read_rotation;
     logic       read_backward;
 
+    logic       continuing;
     logic       next_active;
-    logic [4:0] next_index;
-    logic [7:0] next_base;
-    logic [3:0] next_position;
+    logic [4:0] follow_index;
+    logic [3:0] follow_position;
     logic [3:0][1:0] bank_offset;
     logic [3:0][1:0] bank_word;
     logic [L-1:0][1:0] lane_source;
@@ -78,17 +78,17 @@ module cov_window_reader #(
         end
     end
 
-    // Address of the window issued at the next edge
-    assign next_active = start | (active & ~last_window);
-    assign next_index = start ? 5'd0 : window_index + 5'd1;
-    assign next_base = start ? next_slot_base : slot_base;
-    assign next_position = next_index[4:1];
+    // Window that follows in the running slot
+    assign continuing = active & ~last_window;
+    assign next_active = start | continuing;
+    assign follow_index = window_index + 5'd1;
+    assign follow_position = follow_index[4:1];
 
-    // Element of the next window held by each bank
+    // Element of the following window held by each bank
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
-            bank_offset[bank] = 2'(bank) - next_position[1:0];
-            bank_word[bank] = 2'((next_position + {2'd0, bank_offset[bank]}) >> 2);
+            bank_offset[bank] = 2'(bank) - follow_position[1:0];
+            bank_word[bank] = 2'((follow_position + {2'd0, bank_offset[bank]}) >> 2);
         end
     end
 
@@ -98,14 +98,15 @@ module cov_window_reader #(
             read_enable <= 4'b0000;
         end else begin
             for (int bank = 0; bank < 4; bank++) begin
-                read_enable[bank] <= next_active & ({1'b0, bank_offset[bank]} < 3'(L));
+                read_enable[bank] <= start ? (bank < L) : continuing & ({1'b0, bank_offset[bank]} < 3'(L));
             end
         end
     end
 
+    // Pick the new slot's base only at the register input, because start settles late from the sequencer's slot compare
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
-            read_address[bank] <= next_base + {6'd0, bank_word[bank]};
+            read_address[bank] <= start ? next_slot_base : slot_base + {6'd0, bank_word[bank]};
         end
     end
 
@@ -124,7 +125,7 @@ module cov_window_reader #(
         end else begin
             issue_valid <= next_active;
             issue_first <= start;
-            issue_last <= next_active & (next_index == 5'(CYCLES - 1));
+            issue_last <= continuing & (follow_index == 5'(CYCLES - 1));
             read_valid <= issue_valid;
             read_first <= issue_first;
             read_last <= issue_last;
@@ -135,8 +136,8 @@ module cov_window_reader #(
     end
 
     always_ff @(posedge clk) begin
-        issue_rotation <= next_position[1:0];
-        issue_backward <= next_index[0];
+        issue_rotation <= start ? 2'd0 : follow_position[1:0];
+        issue_backward <= ~start & follow_index[0];
         read_rotation <= issue_rotation;
         read_backward <= issue_backward;
     end

@@ -26,3 +26,31 @@ name = "xcheck_lost_reset"
 patch = "tests/faults/xcheck_lost_reset.patch"
 command = "scripts/reset_xcheck.sh build/fault_xcheck"
 says = "XCHECK FAIL"
+
+# The scan shift simulation must catch a flop that loses its scan enable
+[[fault]]
+name = "scan_enable_cut"
+build = "sh tests/faults/scan_enable_cut.sh"
+command = "make scan-sim"
+says = "SCAN SHIFT FAIL"
+
+# The latency check must catch a reset on the pass-through
+[[fault]]
+name = "passthrough_reset"
+build = "sh tests/faults/passthrough_reset.sh"
+command = "make latencies"
+says = "LATENCY FAIL"
+
+# The latency check must catch an operand register that skips the queue read register
+[[fault]]
+name = "operand_bypass"
+build = "sh tests/faults/operand_bypass.sh"
+command = "make latencies"
+says = "LATENCY FAIL"
+
+# The outline check must catch a core of the wrong size
+[[fault]]
+name = "outline_shrink"
+build = "openroad -exit -no_init tests/faults/outline_shrink.tcl"
+command = "make outline"
+says = "OUTLINE FAIL"

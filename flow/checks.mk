@@ -1,0 +1,57 @@
+# Project checks outside the sign-off command
+
+TOP ?= arlon_cov
+BUILD ?= build/$(TOP)
+LOGS ?= $(BUILD)/logs
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+OPENROAD ?= openroad -exit -no_init
+CHECKS_DIR := $(BUILD)/checks
+
+# Check the routed design once it exists, else the placed one (CHECK_STAGE=placed or final to choose)
+CHECK_STAGE ?= $(if $(and $(wildcard $(BUILD)/final/$(TOP).v),$(wildcard $(BUILD)/route/final.odb)),final,placed)
+ifeq ($(CHECK_STAGE),final)
+CHECK_NETLIST := $(BUILD)/final/$(TOP).v
+CHECK_DB := $(BUILD)/route/final.odb
+else
+CHECK_NETLIST := $(CHECKS_DIR)/placed.v
+CHECK_DB := $(BUILD)/place/placed.odb
+endif
+
+.PHONY: scan-sim latencies outline own-checks check-netlist
+
+# Write the placed netlist, stitched chains included
+$(CHECKS_DIR)/placed.v: $(BUILD)/place/placed.odb
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	echo 'read_db $<; write_verilog $@' | $(OPENROAD) -log $(LOGS)/placed_netlist.log > /dev/null
+	@test -s $@
+
+check-netlist: $(CHECK_NETLIST)
+	@echo $(CHECK_NETLIST)
+
+# Shift every chain in Icarus
+scan-sim: $(CHECK_NETLIST)
+	@mkdir -p $(LOGS)
+	scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECKS_DIR)/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
+	@grep -q '^SCAN SHIFT PASS' $(LOGS)/scan_sim.log
+
+# Pass-through and stage X registers
+latencies: $(CHECK_NETLIST)
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/latencies.log
+	CHECK_NETLIST=$(CHECK_NETLIST) $(OPENROAD) -log $(LOGS)/latencies.log scripts/check_latencies.tcl > /dev/null || true
+	@grep '^latency:\|^LATENCY' $(LOGS)/latencies.log || true
+	@grep -q '^LATENCY PASS' $(LOGS)/latencies.log
+
+# Starting utilization and outline
+outline: $(CHECK_DB) $(SYNTH_NETLIST)
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/outline.log
+	CHECK_DB=$(CHECK_DB) SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -log $(LOGS)/outline.log scripts/check_outline.tcl > /dev/null || true
+	@grep '^outline:\|^OUTLINE' $(LOGS)/outline.log || true
+	@grep -q '^OUTLINE PASS' $(LOGS)/outline.log
+
+# Every own check, ending with the four-state reset simulation
+own-checks: scan-sim latencies outline
+	scripts/reset_xcheck.sh $(CHECKS_DIR)/xcheck
+	@echo "own-checks: PASS on the $(CHECK_STAGE) design"
