@@ -68,7 +68,8 @@
       "+test=extremes",
       "+test=registers",
       "+test=bist",
-      "+test=random_stalls +seed=1"
+      "+test=random_stalls +seed=1",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

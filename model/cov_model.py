@@ -366,8 +366,8 @@ class Scenario:
     def enable_pulse(self, cycles):
         self.op(OP_ENABLE_PULSE, 0, cycles)
 
-    def core_reset(self, hold):
-        self.op(OP_CORE_RESET, 0, hold)
+    def core_reset(self, hold, both_active=False):
+        self.op(OP_CORE_RESET, int(both_active), hold)
         self.marker()
         self.each_engine("core_reset")
 
@@ -926,8 +926,50 @@ def random_stalls():
     return scenario
 
 
+def test_mode():
+    scenario = Scenario("test_mode", 112)
+    setup(scenario, 4, 2)
+    scenario.note("frame with the reset synchronizers bypassed")
+    scenario.frame(4, 2)
+    scenario.sync()
+
+    scenario.note("fabric reset in mid frame")
+    scenario.frame(4, 2, stop_after=5)
+    data = snapshot_beats(scenario.random_elements(), scenario.rng)
+    for k in range(3):
+        scenario.beat(data[k], 0, 0)
+    scenario.fabric_reset(4, 2, 7)
+    for k in range(3, 6):
+        scenario.beat(data[k], int(k == 5), 0)
+    for _ in range(6, 8):
+        scenario.snapshot()
+    scenario.frame(4, 2)
+    scenario.sync()
+
+    # hold matrices and offer a beat, so that both outputs are high in the cycle before the reset
+    scenario.note("core reset with matrices held")
+    scenario.counts(2, 1)
+    scenario.sync()
+    scenario.mode(MODE_MAT, MAT_LOW)
+    scenario.frame(2, 1)
+    scenario.gap(100)
+    data = snapshot_beats(scenario.random_elements(), scenario.rng)
+    for k in range(3):
+        scenario.beat(data[k], 0, int(k == 0))
+    scenario.core_reset(24, both_active=True)
+    scenario.mode(MODE_MAT, MAT_ALWAYS)
+    for k in range(3, 6):
+        scenario.beat(data[k], int(k == 5), 0)
+    scenario.frame(2, 1)
+    scenario.sync()
+    scenario.write(IRQ_STATUS, 7)
+    scenario.sync()
+    scenario.end()
+    return scenario
+
+
 SCENARIOS = [workload, single_detection, count_change, backpressure, framing,
-             core_reset, fabric_reset, extremes, registers, bist, random_stalls]
+             core_reset, fabric_reset, extremes, registers, bist, random_stalls, test_mode]
 
 
 def self_test():

@@ -196,6 +196,10 @@ module arlon_cov_tb;
   // snap_tready must stay low while the ingest is disabled
   bit    ready_low_expected = 1'b0;
 
+  // outputs in the last cycle, for the check on the cycle of a core reset
+  logic  snap_tready_before = 1'b0;
+  logic  mat_tvalid_before = 1'b0;
+
   // previous matrix beat, for the hold rule
   bit          mat_waiting = 1'b0;
   logic [63:0] mat_waiting_data;
@@ -343,6 +347,9 @@ module arlon_cov_tb;
       bist_read_word[1] = read_word;
       bist_read_known[1] = read_known;
     end
+
+    snap_tready_before = snap_tready;
+    mat_tvalid_before = mat_tvalid;
 
   end
 
@@ -755,7 +762,7 @@ module arlon_cov_tb;
         OP_CORE_RESET: begin
           activity();
           fork
-            core_reset_sequence(int'(data));
+            core_reset_sequence(int'(data), argument[0]);
           join_none
         end
         OP_FABRIC_RESET: begin
@@ -867,12 +874,20 @@ module arlon_cov_tb;
   // Resets and enable
   // ---------------------------------------------------------------------------
 
-  // Called at a core_clk edge, so the next beat is on offer when the reset is asserted.
-  task automatic core_reset_sequence(input int hold);
+  // Called at a core_clk edge, so the next beat is on offer when the reset is asserted. With both_active set,
+  // snap_tready and mat_tvalid must have been high in the cycle before, or the check on the reset cycle proves nothing.
+  task automatic core_reset_sequence(input int hold, input bit both_active);
     logic [31:0] value;
     longint start = core_cycle;
+    if (both_active) begin
+      $display("[%0.1f ns] %s: snap_tready %0d and mat_tvalid %0d in the cycle before the core reset", $realtime,
+               test_name, snap_tready_before, mat_tvalid_before);
+      if (snap_tready_before !== 1'b1 || mat_tvalid_before !== 1'b1)
+        fail("snap_tready or mat_tvalid low in the cycle before the core reset");
+    end
     core_rst_n <= 1'b0;
     core_reset_window <= 1'b1;
+    bist_blocked = 1'b1;
     @(posedge core_step);
     while (expect_memory[expect_index][75:72] != EXPECT_MARKER)
       expect_index++;
@@ -889,9 +904,13 @@ module arlon_cov_tb;
     end
     while (core_cycle - start < hold)
       @(posedge core_step);
+
+    // In test mode the port drives the flops directly, so the reset ends with the port.
     core_rst_n <= 1'b1;
-    @(posedge core_step);
-    @(posedge core_step);
+    if (!test_mode) begin
+      @(posedge core_step);
+      @(posedge core_step);
+    end
     fork
       begin
         // register read in the first fabric cycle after the core reset ends
@@ -903,8 +922,10 @@ module arlon_cov_tb;
         compare("STATUS after core reset", read_data[0], 32'(subarray) << 24, STATUS_SUBARRAY);
       end
     join_none
-    @(posedge core_step);
+    if (!test_mode)
+      @(posedge core_step);
     core_reset_window <= 1'b0;
+    bist_blocked = 1'b0;
   endtask
 
   task automatic fabric_reset_sequence(input logic [63:0] restore);
@@ -937,10 +958,12 @@ module arlon_cov_tb;
         compare($sformatf("%s in fabric reset", register_name(int'(transfers[n].address) / 4)), read_data[n], 32'h0);
     repeat (3) @(posedge fabric_step);
 
-    // release, then a write on the release edge and reads from the first cycle after it
+    // Release, then write on the release edge and read from the first cycle after it. In test mode there is no
+    // synchronizer, so the write is sampled on the first edge after the port rises and must be taken.
     fabric_rst_n <= 1'b1;
     fabric_reset_window <= 1'b0;
-    @(posedge fabric_step);
+    if (!test_mode)
+      @(posedge fabric_step);
     transfers[0] = transfer(1'b1, DET_COUNT, 32'd7);
     transfers[1] = transfer(1'b0, STATUS);
     transfers[2] = transfer(1'b0, SNAPSHOT_COUNT);
@@ -953,7 +976,7 @@ module arlon_cov_tb;
     ahb_run(9);
     compare("STATUS in the first cycle after fabric reset", read_data[1], 32'(subarray) << 24, 32'hFFFF_FFFE);
     compare("SNAPSHOT_COUNT after fabric reset", read_data[2], 32'h0);
-    compare("DET_COUNT after fabric reset", read_data[3], 32'h1);
+    compare("DET_COUNT after fabric reset", read_data[3], test_mode ? 32'd7 : 32'd1);
     compare("CTRL after fabric reset", read_data[4], 32'h0);
     compare("GROUP_COUNT after fabric reset", read_data[5], 32'h1);
     compare("IRQ_ENABLE after fabric reset", read_data[6], 32'h0);
@@ -1209,6 +1232,21 @@ module arlon_cov_tb;
     @(posedge core_step);
   endtask
 
+  // Write a word on the first core_clk edge after the reset port rises and read it back. In test mode the reset
+  // ends with the port, so the write must be taken. Without test mode this edge is still in reset.
+  task automatic bist_release_check();
+    localparam logic [31:0] WORD = 32'hA5C3_0F1E;
+    $display("[%0.1f ns] %s: BIST write on the first core_clk edge after the reset", $realtime, test_name);
+    bist_blocked = 1'b0;
+    bist_access(5, 1'b1, 1'b0, 1'b0, 33, WORD);
+    bist_access(5, 1'b0, 1'b1, 1'b0, 33, 0);
+    bist_stop();
+    repeat (6) @(posedge core_step);
+    if (bist_rdata !== WORD)
+      fail($sformatf("bist_rdata %08h after a write on the first edge after the core reset, expected %08h", bist_rdata,
+                     WORD));
+  endtask
+
   task automatic bist_test();
     @(posedge core_step);
     for (int round = 0; round < 2; round++) begin
@@ -1324,7 +1362,7 @@ module arlon_cov_tb;
     ahb_hready = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
-    test_mode = 1'b0;
+    test_mode = test_name == "test_mode";
     bist_en = 1'b0;
     bist_sel = '0;
     bist_we = 1'b0;
@@ -1336,16 +1374,24 @@ module arlon_cov_tb;
     $display("[%0.1f ns] %s: reset, core period %0.3f ns", $realtime, test_name, core_period);
     repeat (2) @(posedge core_step);
     monitors_on = 1'b1;
+    bist_blocked = test_mode;
     repeat (10) @(posedge core_step);
     core_rst_n <= 1'b1;
-    repeat (3) @(posedge core_step);
-    core_reset_window <= 1'b0;
+    if (test_mode) begin
+      core_reset_window <= 1'b0;
+      bist_release_check();
+    end else begin
+      repeat (3) @(posedge core_step);
+      core_reset_window <= 1'b0;
+    end
     repeat (4) @(posedge fabric_step);
 
-    // release the fabric reset and read from the release edge on
+    // Release the fabric reset and read from the release edge on. In test mode the first edge after the port rises
+    // takes the first transfer.
     fabric_rst_n <= 1'b1;
     fabric_reset_window <= 1'b0;
-    @(posedge fabric_step);
+    if (!test_mode)
+      @(posedge fabric_step);
     transfers[0] = transfer(1'b0, DET_COUNT);
     transfers[1] = transfer(1'b0, DET_COUNT);
     transfers[2] = transfer(1'b0, GROUP_COUNT);
@@ -1353,7 +1399,10 @@ module arlon_cov_tb;
     ahb_acquire();
     ahb_run(4);
     ahb_release();
-    compare("DET_COUNT read on the fabric reset release edge", read_data[0], 32'h0);
+    if (test_mode)
+      compare("DET_COUNT read on the first edge after fabric reset", read_data[0], 32'h1);
+    else
+      compare("DET_COUNT read on the fabric reset release edge", read_data[0], 32'h0);
     compare("DET_COUNT in the first cycle after fabric reset", read_data[1], 32'h1);
     compare("GROUP_COUNT after fabric reset", read_data[2], 32'h1);
     compare("STATUS after fabric reset", read_data[3], 32'h0, 32'h00FF_FFFE & ~STATUS_APPLIED);
@@ -1381,7 +1430,7 @@ module arlon_cov_tb;
         run_stimulus();
       end
       "workload", "single_detection", "count_change", "backpressure", "framing", "core_reset", "fabric_reset",
-      "extremes", "random_stalls":
+      "extremes", "random_stalls", "test_mode":
         run_stimulus();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
