@@ -36,8 +36,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
+# The RTL list is read from design.json, so its bench entries alone do not rerun synthesis
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,design.json $(RTL_FILES) flow/synth.tcl)
+	$(call stamp,$(RTL_FILES) flow/synth.tcl)
 $(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC))
 $(STAMPS)/pdn.sum: FORCE | $(FLOORPLAN_DB)
@@ -92,6 +93,7 @@ $(PLACE_REPORT): $(STAMPS)/place-report.sum
 	$(OPENROAD) -log $(LOGS)/place_report.log flow/report_place.tcl > /dev/null
 	@! grep -E $(SDC_MISMATCH) $(LOGS)/place_report.log
 	@grep '^report:' $(LOGS)/place_report.log
+	@sed -n '/GRT-0096/,/^Total/p' $(LOGS)/place_report.log
 	@if [ -s $(BUILD)/place/reports/check_setup.rpt ]; then cat $(BUILD)/place/reports/check_setup.rpt; exit 1; fi
 
 picture: $(LAYOUT_PICTURE)
@@ -106,14 +108,14 @@ check-floorplan: $(PLACED_DB)
 
 # Constraints and taps before routing
 early: $(PLACED_DB)
-	signoff run -j 8 signoff/$(TOP).toml --early $(PLACED_DB) --out $(BUILD)/early
+	signoff run -j 4 signoff/$(TOP).toml --early $(PLACED_DB) --out $(BUILD)/early
 
 # Continuous integration through placement
 ci-place: place check-floorplan early
 
 # Bench, mutants and the lock, from the RTL alone
 function:
-	signoff run -j 8 signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/function
+	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/function
 
 # Four-state reset check in Icarus
 xcheck:
@@ -126,3 +128,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Later stages and the project's own checks
+-include flow/backend.mk flow/checks.mk

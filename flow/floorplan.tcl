@@ -103,6 +103,24 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Report the bands and the centre column
 set column_x0 [expr {$core_x0 + $queue_width}]
 set column_x1 [expr {$core_x1 - $partial_width}]
+
+# Keep the centre column free of cells between rows 2 and 3
+# Metal1 to Metal4 are blocked over both macro columns, so every net between band A and band B
+# crosses here on Metal2 and Metal4. Rows are removed instead of placing a blockage, because a
+# blockage is counted into every placement region by global placement.
+set queue_height [expr {[[[ord::get_db] findMaster $queue_master] getHeight] / double($dbu)}]
+set channel [list $column_x0 [expr {$middle - $queue_height}] $column_x1 [expr {$middle + $queue_height}]]
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] / double($dbu) > [lindex $channel 1] - 0.01 && [$box yMax] / double($dbu) < [lindex $channel 3] + 0.01 &&
+        [$box xMin] / double($dbu) > [lindex $channel 0] - 0.01 && [$box xMax] / double($dbu) < [lindex $channel 2] + 0.01} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts [format "floorplan: routing channel x %.2f to %.2f, y %.2f to %.2f, %d rows removed" \
+    [lindex $channel 0] [lindex $channel 2] [lindex $channel 1] [lindex $channel 3] $removed]
 puts [format "floorplan: centre column x %.2f to %.2f (%.1f um, %.1f um inside halos)" \
     $column_x0 $column_x1 [expr {$column_x1 - $column_x0}] [expr {$column_x1 - $column_x0 - 2 * $halo}]]
 
@@ -134,7 +152,6 @@ proc port_names {pattern} {
 }
 
 # West and east edges, band A between rows 1 and 2
-set queue_height [expr {[[[ord::get_db] findMaster $queue_master] getHeight] / double($dbu)}]
 set partial_height [expr {[[[ord::get_db] findMaster $partial_master] getHeight] / double($dbu)}]
 set west_band [list [expr {$middle + $queue_height + $halo}] [expr {$core_y1 - $queue_height - $halo}]]
 set east_band [list [expr {$middle + $partial_height + $halo}] [expr {$core_y1 - $partial_height - $halo}]]

@@ -10,11 +10,66 @@ file mkdir $build/place
 # Keep repairs off the clock gates, holds and scan flops
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr*}
 
+# Find the east end of band A from the partial banks' pin edges
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_a_low [$core yMax]
+set band_a_high [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partial_master} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $middle} continue
+    if {[$inst getOrient] eq "MX"} { set band_a_low [$box yMax] } else { set band_a_high [$box yMin] }
+}
+set halo [expr {20 * $dbu}]
+
+# Hold the output buffer in that region during global placement
+# The group takes the buffer's registers and clock gates and the multiplexer cone back from the
+# mat_ outputs. Left free, the placer spreads the entries over both bands beside the partial
+# banks, and their nets then cross rows 2 and 3, where only Metal5 is open. The 30 um strip at
+# the edge stays outside for the port buffers.
+set region [odb::dbRegion_create $block output_buffer]
+odb::dbBox_create $region [expr {[$core xMax] - 350 * $dbu}] [expr {$band_a_low + $halo}] \
+    [expr {[$core xMax] - 30 * $dbu}] [expr {$band_a_high - $halo}]
+set group [odb::dbGroup_create $region output_buffer]
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_output.* [$inst getName]]} { dict set members $inst 1 }
+}
+set front {}
+foreach bterm [$block getBTerms] {
+    if {[string match mat_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} { lappend front [$bterm getNet] }
+}
+while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [dict exists $members $inst] || [[$inst getMaster] isSequential]} continue
+        dict set members $inst 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend front [$input getNet] }
+        }
+    }
+}
+foreach inst [dict keys $members] { $group addInst $inst }
+puts "place: output buffer region holds [dict size $members] cells"
+
 # Place globally, timing driven
 # A density above the average keeps logic at its macros and in the centre instead of spreading it over the bands.
+# Buffers from the placer's own repair are not kept, because they would join no group and be
+# pushed out of the region. repair_design buffers the nets again once the region is gone.
 set density 0.60
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 write_db $build/place/global.odb
+
+# Drop the region, which has done its work
+# check_placement in this OpenROAD fails on a design that still holds a region.
+foreach inst [dict keys $members] { $group removeInst $inst }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # Stitch the chains by location
 stitch_scan_chains 7 1

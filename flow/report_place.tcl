@@ -175,20 +175,21 @@ puts $handle "</svg>"
 close $handle
 
 # Try a global route for congestion
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_settings
+file delete -force $reports/congestion.rpt
 # Bound the rip-up rounds, since this route is only read for congestion
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -congestion_iterations 30 -verbose
 
 # Sum the overflow by column and direction from the congestion report
 set overflow [dict create]
 foreach column {west centre east} { foreach direction {Horizontal Vertical} { dict set overflow $column $direction 0 } }
-set handle [open $reports/congestion.rpt]
-set text [read $handle]
-close $handle
+# The router writes no report when nothing overflows
+set text ""
+if {[file exists $reports/congestion.rpt]} {
+    set handle [open $reports/congestion.rpt]
+    set text [read $handle]
+    close $handle
+}
 foreach {match direction amount x0 x1} [regexp -all -inline \
     {violation type: (\w+) congestion\s+srcs:[^\n]*\s+comment: capacity:\d+ usage:\d+ overflow:(\d+)\s+bbox = \(([0-9.]+), [0-9.]+\) - \(([0-9.]+),} $text] {
     set x [expr {($x0 + $x1) / 2}]

@@ -1,6 +1,7 @@
 # Kit views and corners
 
-set_thread_count 8
+# Pin the thread count, so that runs repeat exactly
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 set top arlon_cov
 set build $::env(BUILD_DIR)
@@ -40,4 +41,16 @@ proc read_flow_constraints {} {
 # Set wire parasitics for estimates
 proc set_wire_parasitics {} {
     source $::platform/setRC.tcl
+}
+
+# Set the global routing layers and capacity for placement's trial route and the routing stage
+# Metal2 keeps 35% of its tracks and Metal3 half, which leaves room for pin access and shortens
+# detailed routing. The routing channel between rows 2 and 3 holds no cells, so the Metal2
+# adjustment costs capacity there without need. It is kept because the channel has room to spare.
+proc set_global_routing_settings {} {
+    set_routing_layers -signal Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
 }

@@ -101,6 +101,41 @@ foreach inst [$block getInsts] {
 }
 if {$intruders} { fail "$intruders cells inside the $halo um macro keep-outs" } else { pass "no cell inside the $halo um macro keep-outs" }
 
+# Routing channel in the centre column between rows 2 and 3, free of rows and cells
+set queue_height [microns [[[ord::get_db] findMaster $queue_master] getHeight]]
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+set channel_x0 $core_x0
+set channel_x1 $core_x1
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $queue_master} {
+        set channel_x0 [expr {max($channel_x0, [microns [$box xMax]])}]
+    } else {
+        set channel_x1 [expr {min($channel_x1, [microns [$box xMin]])}]
+    }
+}
+set channel [list $channel_x0 [expr {$middle_y - $queue_height + 3.78}] $channel_x1 [expr {$middle_y + $queue_height - 3.78}]]
+proc inside_channel {box} {
+    global channel
+    lassign $channel x0 y0 x1 y1
+    expr {[microns [$box xMax]] > $x0 && [microns [$box xMin]] < $x1 && [microns [$box yMax]] > $y0 && [microns [$box yMin]] < $y1}
+}
+set channel_rows 0
+foreach row [$block getRows] {
+    if {[inside_channel [$row getBBox]]} { incr channel_rows }
+}
+set channel_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[inside_channel [$inst getBBox]]} { incr channel_cells }
+}
+if {$channel_rows || $channel_cells} {
+    fail "$channel_rows rows and $channel_cells cells in the routing channel between rows 2 and 3"
+} else {
+    pass [format "routing channel x %.0f to %.0f, y %.0f to %.0f is free of rows and cells" \
+        [lindex $channel 0] [lindex $channel 2] [lindex $channel 1] [lindex $channel 3]]
+}
+
 # Pins by side and position
 set column_x0 $core_x0
 set column_x1 $core_x1
