@@ -109,7 +109,7 @@ it.
        is read at global route before the outline is frozen.
      - Global-route record under ``runs/`` (congestion and overflow of the
        centre column, layout picture)
-     - open: run 2 overflows over the middle macro rows, not in the centre column
+     - passes (run 3: zero overflow, 539 of 850 Metal4 tracks in the channel)
    * - R9
      - ``bist_`` inputs ended at macros clocked about 0.7 ns early. The first
        registers on those port paths missed the port-register skew limit of
@@ -128,13 +128,26 @@ it.
        register tree.
      - Sign-off hold at the slow and fast corners
      - not run
+   * - R11
+     - Found at the first placement, not by the review. The placer filled
+       the centre column between the middle macro rows with logic and spread
+       the output buffer over both bands, and global routing overflowed in
+       3,534 cells over the middle macro rows (run 2).
+     - high
+     - The centre column between rows 2 and 3 has no cell rows and serves as
+       the routing channel between the bands. The output buffer is held at
+       the east end of band A during global placement.
+     - Global route of run 3 (zero overflow) and the floorplan check, which
+       fails on any row or cell in the channel
+     - passes (run 3)
 
 The bench rows passed in the sign-off bench run at commit ae69192, where the
 R5 assertion never fired. R7 and R8 were read at the first placement (run 2
 in ``runs/``): the density is moderate everywhere, and the centre column has
 room for its crossings (649 of 831 Metal4 tracks at the worst row), but nets
 that join the two bands beside a macro column overflow over the middle macro
-rows, so R8 stays open. R9 and R10 wait for the first full sign-off run. The other testbench runs
+rows, so R8 stayed open until the placement change of R11 (run 3) brought
+the overflow to zero. R9 and R10 wait for the first full sign-off run. The other testbench runs
 (``+test=workload``, ``+test=extremes``, ``+test=registers``, ``+test=bist``
 and ``+test=random_stalls``) cover the rest of the specification and are not
 tied to a finding.

@@ -282,7 +282,7 @@ Bits     Name             Meaning
 [3]      BUSY             The queue, the array or the output buffer holds data
 [15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in
 [18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in
-[27:24]  SUBARRAY        The parameter L
+[27:24]  SUBARRAY         The parameter L
 ======== ================ ==================================================
 
 Fields [3:1] and [18:8] come from the core by the status transfer described

@@ -481,9 +481,13 @@ less 1,487 um and runs the full height.
 * The ingest sits at the west end of band A beside the ``snap_`` pins, and
   the output buffer at the east end of band A beside the ``mat_`` pins.
 * The MAC array, the operand registers and the sequencer sit at the die
-  centre, in the centre column between rows 2 and 3 and in the inner ends of
-  both bands, where the lanes from the west and the load and store path from
-  the east converge.
+  centre, in the centre column above and below the middle macro rows and in
+  the inner ends of both bands, where the lanes from the west and the load
+  and store path from the east converge.
+* The centre column between rows 2 and 3 has no cell rows. It is a routing
+  channel for every wire that joins the two bands, since Metal1 to Metal4
+  are blocked over the macros on either side. The first placement put logic
+  there and overflowed at global route (see the design review, R11).
 * The AHB slave, the register file and their synchronizers sit at the top of
   the centre column, and ``cov_bist`` at its bottom.
 * The pass-through runs straight down the centre column, stage 1 in band A

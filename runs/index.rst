@@ -12,6 +12,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 1     d2e67b2     synthesis    n/a      n/a      n/a      n/a       n/a   500,961    `trial_synthesis.rst`
 2     53f584d     placement    -0.009   -0.009   -0.240   3,534     n/a   n/a        `first_placement.rst`
+3     5e7eadc     placement    -0.226   -0.453   -0.211   0         n/a   513,187    `channel_placement.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5).

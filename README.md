@@ -6,9 +6,9 @@ corner-radar processor. For each detected range-Doppler cell it takes the
 forward-backward spatially smoothed covariance sums over subarrays of length
 L = 3, and sends each finished matrix to the angle solver as exact 32-bit sums.
 It is hardened as one flat block (`arlon_cov`) on IHP SG13G2 with a 140 MHz
-core clock, a 100 MHz register clock, eight SRAM macros and about 38,000 cells.
+core clock, a 100 MHz register clock, eight SRAM macros and about 39,000 cells.
 
-![Placed block](runs/placement_first.png)
+![Placed block](runs/placement_channel.png)
 
 The block is not signed off. It has been taken through placement; clock tree,
 routing, GDS and the whole sign-off run are the next work.
@@ -18,13 +18,14 @@ routing, GDS and the whole sign-off run are the next work.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, ae69192 |
-| Bench, bit-exact matrices | 11 runs pass | 11 of 11 pass | sign-off `bench`, ae69192 |
+| Bench, bit-exact matrices | every run passes | 12 of 12 pass | sign-off `bench` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, ae69192 |
-| Cells | about 31,000 planned, 62,000 at most | 37,923 (33,574 without buffers and ties) | run 1, d2e67b2 |
-| Starting utilization, outline | 46%, near 1.3:1 | 46.0%, 1886.40 x 1451.52 um core | run 2, 53f584d |
-| Setup at 140 MHz, slow corner | WNS 0 at sign-off; within 5% of the period at placement | -0.009 ns at placement | run 2, 53f584d |
-| Hold, fast corner | 0 | -0.240 ns at placement, ideal clocks | run 2, 53f584d |
-| Global-route overflow | 0 | 3,534 | run 2, 53f584d |
+| Coverage | 90% of lines and branches | 598 of 598 lines, 225 of 225 branches | sign-off `coverage`, outside CI |
+| Cells | about 31,000 planned, 62,000 at most | 38,749 (34,250 without buffers and ties) | run 3, 5e7eadc |
+| Starting utilization, outline | 46%, near 1.3:1 | 46.0%, 1895.52 x 1459.08 um core | run 3, 5e7eadc |
+| Setup at 140 MHz, slow corner | WNS 0 at sign-off; within 5% of the period at placement | -0.226 ns at placement | run 3, 5e7eadc |
+| Hold, fast corner | 0 | -0.211 ns at placement, ideal clocks | run 3, 5e7eadc |
+| Global-route overflow | 0 | 0 | run 3, 5e7eadc |
 | Static IR drop | 3% per rail | not analysed | |
 | DRC, LVS | clean | not run | |
 
@@ -35,12 +36,13 @@ Run records are in [runs/](runs/index.rst).
 Closed: the RTL at full size (L = 3), the reference model and its vectors,
 the self-checking testbench (all eleven runs, bit-exact, 20 cycles per
 snapshot), the mutant bars, the four-state reset check, the constraints for
-both modes, and the flow through placement with placed setup within 9 ps of
-the period.
+both modes, and the flow through placement: placed setup within 5% of the
+period, zero global-route overflow, and a power grid with Metal5 and
+TopMetal1 straps and macro grids.
 
-Open: global-route congestion over the middle macro rows, Metal5 straps in
-the core grid, the clock tree with the macros' early clock, routing, GDS, the
-hand-off views, the whole sign-off run, coverage as a gate, and RTL freeze.
+Open: the clock tree with the macros' early clock, routing, GDS, the
+hand-off views, IR drop, the whole sign-off run, coverage as a gate, and RTL
+freeze.
 
 ## Running
 
