@@ -113,9 +113,9 @@ early: $(PLACED_DB)
 # Continuous integration through placement
 ci-place: place check-floorplan early
 
-# Bench, mutants and the lock, from the RTL alone
+# Bench, mutants, coverage and the lock, from the RTL alone
 function:
-	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/function
+	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/function
 
 # Four-state reset check in Icarus
 xcheck:

@@ -15,11 +15,18 @@ register map, the framing rules and the matrix packing are specified in the
 interface document, and this specification does not repeat them. It describes
 how the block is built and derives its sizes and margins.
 
-L is a parameter of the top with the legal values 3 and 4. It is set to the
-value whose cell count comes nearest 31,000 in the trial synthesis. This
-document is written for L = 3, the planned value, pending the trial synthesis
-count. Where a figure for L = 4 differs, you find it in parentheses. P = 13 - L
-is the number of window positions in a snapshot.
+L is a parameter of the top with the legal values 3 and 4. It was set to the
+value whose cell count came nearest 31,000 in the trial synthesis: 37,923
+cells at L = 3 and 63,333 at L = 4, so the top is built with L = 3. Where a
+figure for L = 4 differs, you find it in parentheses. P = 13 - L is the
+number of window positions in a snapshot.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e1ea728 (L = 3, 38,749 cells, 34,250 without
+buffers and ties). From then on an RTL change needs a reason from a report,
+a review or a failing test, and the outline below stays fixed.
 
 Function
 --------
@@ -434,6 +441,23 @@ You take the standard-cell area from the synthesized netlist and set the core
 size at RTL freeze. For 420,000 to 600,000 um\ :sup:`2` of cells the
 core is 2.56 to 2.95 mm\ :sup:`2`, and the table shows both ends of that
 range.
+
+At RTL freeze the netlist holds 513,194 um\ :sup:`2` of standard cells, which
+fixes the outline. The die adds 15.36 um east and west and 15.12 um north
+and south to the core for the supply straps' ends and the pins.
+
+=============================== ===================================
+Figure at RTL freeze            Value
+=============================== ===================================
+Core width x height             1,895.52 x 1,459.08 um (1.299:1)
+Core area                       2,765,715 um\ :sup:`2`
+Die width x height              1,926.24 x 1,489.32 um
+Die area                        2,868,788 um\ :sup:`2`
+Starting utilization            45.95%
+=============================== ===================================
+
+These figures are the output of the outline check
+(``scripts/check_outline.tcl``) on the placed database of run 3.
 
 =============================== ======================== ========================
 Figure                          420,000 um\ :sup:`2`     600,000 um\ :sup:`2`

@@ -83,3 +83,17 @@ The floorplan check (``scripts/check_floorplan.tcl``) now also fails when
 the channel holds a row or a cell. It failed as expected on a copy with
 queue bank 1 flipped to R0 (wrong orientation, rows 2 and 3 not back to
 back, 2,384 cells inside the keep-outs).
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen on this netlist (commit e1ea728). The outline check read
+the placed database of this run and the synthesized netlist::
+
+    outline:                          width um  height um     area um2
+    outline: die                       1926.24    1489.32      2868788
+    outline: core                      1895.52    1459.08      2765715
+    outline: standard cells (38749)                             513194
+    outline: macros (8)                                         757789
+    outline: starting utilization 45.95%, core aspect 1.299:1
+    OUTLINE PASS

@@ -10,17 +10,19 @@ core clock, a 100 MHz register clock, eight SRAM macros and about 39,000 cells.
 
 ![Placed block](runs/placement_channel.png)
 
-The block is not signed off. It has been taken through placement; clock tree,
-routing, GDS and the whole sign-off run are the next work.
+The block is not signed off. The RTL is frozen at commit e1ea728 (L = 3),
+which fixed the outline at 46% starting utilization. The flow is closed
+through placement; clock tree, routing, GDS and the whole sign-off run are
+the next work.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, ae69192 |
-| Bench, bit-exact matrices | every run passes | 12 of 12 pass | sign-off `bench` |
+| Bench, bit-exact matrices | every run passes | 12 of 12 pass | sign-off `bench`, a1c8e36 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, ae69192 |
-| Coverage | 90% of lines and branches | 598 of 598 lines, 225 of 225 branches | sign-off `coverage`, outside CI |
+| Coverage | 90% of lines and branches | 598 of 598 lines, 225 of 225 branches | sign-off `coverage`, a1c8e36 |
 | Cells | about 31,000 planned, 62,000 at most | 38,749 (34,250 without buffers and ties) | run 3, 5e7eadc |
 | Starting utilization, outline | 46%, near 1.3:1 | 46.0%, 1895.52 x 1459.08 um core | run 3, 5e7eadc |
 | Setup at 140 MHz, slow corner | WNS 0 at sign-off; within 5% of the period at placement | -0.226 ns at placement | run 3, 5e7eadc |
@@ -41,8 +43,7 @@ period, zero global-route overflow, and a power grid with Metal5 and
 TopMetal1 straps and macro grids.
 
 Open: the clock tree with the macros' early clock, routing, GDS, the
-hand-off views, IR drop, the whole sign-off run, coverage as a gate, and RTL
-freeze.
+hand-off views, IR drop and the whole sign-off run.
 
 ## Running
 
@@ -55,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/arlon_cov.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/arlon_cov.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset check (`scripts/reset_xcheck.sh`), and the flow through
 placement with the floorplan check and `signoff run --early` on the placed
 database. Single stages are `make synth`, `make floorplan`, `make pdn`,
