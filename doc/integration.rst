@@ -146,7 +146,9 @@ full height of the block. The block's own grid uses Metal5 and TopMetal1, and
 TopMetal2 is yours. Connect the block by crossing its TopMetal1 pins with
 horizontal TopMetal2 straps, one VDD and one VSS strap every 100 um over the
 whole height of the block, with a TopVia2 array at every crossing of a strap
-and a pin of the same net.
+and a pin of the same net. The analysis places the VDD straps at 50 um plus
+each multiple of 100 um from the die's south edge, and the VSS straps at each
+multiple of 100 um, so the two nets alternate every 50 um.
 
 The block's static IR drop is analysed with feed points only where those
 straps cross its TopMetal1 pins, at the 100 um pitch, and not along the whole

@@ -39,6 +39,7 @@ proc kind {inst} {
     if {[regexp {^sg13g2_inv_\d+$} $name]} { return inverter }
     if {[regexp {^sg13g2_(s?df|dl[hl])} $name]} { return register }
     if {[regexp {^sg13g2_tie(hi|lo)$} $name]} { return tie }
+    if {$name eq "sg13g2_antennanp"} { return diode }
     return logic
 }
 
@@ -49,6 +50,8 @@ proc loads {net {inversions 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set type [kind $inst]
+        # Skip antenna diodes, which have no output and add no logic
+        if {$type eq "diode"} continue
         if {$type in {buffer inverter}} {
             set next [expr {$inversions + ($type eq "inverter")}]
             foreach output [$inst getITerms] {

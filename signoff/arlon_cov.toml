@@ -1,4 +1,4 @@
-include = "signoff/arlon_cov.limits.toml"
+include = ["signoff/arlon_cov.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

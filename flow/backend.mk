@@ -1,0 +1,91 @@
+# Clock tree, routing, hand-off views and sign-off
+
+CTS_DB := $(BUILD)/cts/cts.odb
+ROUTED_DB := $(BUILD)/route/routed.odb
+ECO_DB := $(BUILD)/route/eco.odb
+FINAL_DB := $(BUILD)/route/final.odb
+FINAL_DIR := $(BUILD)/final
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+MODELS := $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib
+
+KLAYOUT := klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+KIT_LEFS := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: cts route eco finish models gds views power-sources signoff
+
+# Every later stage runs OpenROAD on 8 threads
+$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) $(MODELS): export FLOW_THREADS = 8
+
+$(STAMPS)/cts.sum: FORCE | $(PLACED_DB)
+	$(call stamp,$(PLACED_DB) flow/setup.tcl flow/cts.tcl $(FUNC_SDC))
+$(STAMPS)/route.sum: FORCE | $(CTS_DB)
+	$(call stamp,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/parasitics.tcl $(FUNC_SDC))
+$(STAMPS)/eco.sum: FORCE | $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) flow/setup.tcl flow/eco.tcl flow/parasitics.tcl $(FUNC_SDC))
+$(STAMPS)/finish.sum: FORCE | $(ECO_DB)
+	$(call stamp,$(ECO_DB) flow/setup.tcl flow/finish.tcl flow/parasitics.tcl $(FUNC_SDC))
+
+# Clock tree, bank branch and timing repair at both corners
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
+	@! grep -E $(SDC_MISMATCH) $(LOGS)/cts.log
+	@grep '^cts:' $(LOGS)/cts.log
+
+# Global route, antennas, fill and detailed route, timed with extracted parasitics
+route: $(ROUTED_DB)
+$(ROUTED_DB): $(STAMPS)/route.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null || { grep '^route:' $(LOGS)/route.log; exit 1; }
+	@! grep -E $(SDC_MISMATCH) $(LOGS)/route.log
+	@grep '^route:' $(LOGS)/route.log
+
+# Timing repair on the routed design, where the extracted slack needs it
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || { grep '^eco:' $(LOGS)/eco.log; exit 1; }
+	@! grep -E $(SDC_MISMATCH) $(LOGS)/eco.log
+	@grep '^eco:' $(LOGS)/eco.log
+
+# Final database, DEF, netlists, abstract, pin order and parasitics
+finish: $(FINAL_DB)
+$(FINAL_DB): $(STAMPS)/finish.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
+	@grep '^finish:' $(LOGS)/finish.log
+
+# Views that the finish stage writes beside the database
+$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef: $(FINAL_DB) ;
+
+# Liberty models, one session a corner
+models: $(MODELS)
+$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DB) flow/timing_model.tcl $(FUNC_SDC)
+	MODEL_CORNER=$* $(OPENROAD) -log $(LOGS)/model_$*.log flow/timing_model.tcl > /dev/null
+	@grep '^model:' $(LOGS)/model_$*.log
+
+# GDS streamed from the DEF with the kit's cell layouts
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
+	$(KLAYOUT) -b -r scripts/stream_gds.py -rd in_def=$(FINAL_DIR)/$(TOP).def -rd out_gds=$@ -rd top=$(TOP) \
+		-rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
+	@grep '^stream: written' $(LOGS)/gds.log
+
+views: $(FINAL_GDS) $(MODELS)
+
+# Feed points where the chip's TopMetal2 straps cross the block's supply pins, for [power] sources
+power-sources: $(FINAL_DB)
+	POWER_DB=$(FINAL_DB) POWER_SOURCES=$(FINAL_DIR)/power_sources.toml $(OPENROAD) -log $(LOGS)/power_sources.log scripts/power_sources.tcl > /dev/null
+	@grep '^sources:' $(LOGS)/power_sources.log
+
+# Whole sign-off from a clean checkout, then the project's own checks on the final design
+signoff: views
+	signoff run -j 8 signoff/$(TOP).toml
+	$(MAKE) own-checks CHECK_STAGE=final

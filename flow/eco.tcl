@@ -1,0 +1,98 @@
+# Timing repair on the routed design
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/parasitics.tcl
+read_db $build/route/routed.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set routes $build/route
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr*}
+foreach corner {slow fast} {
+    read_spef -corner $corner $routes/$corner.spef
+}
+
+# Keep the routed design where its extracted slack is met
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: routed design, setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+    write_db $routes/eco.odb
+    puts "eco: nothing to repair, written $routes/eco.odb"
+    exit
+}
+
+# Note every cell's master and place
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on incremental global routes
+set_global_routing_settings
+remove_fillers
+global_route -start_incremental
+# Keep going when the resizer cannot rebuild a net's tree from the routed database's guides (RSZ-0074),
+# so that the antenna repair and the routing below still run; the log says what was left unrepaired
+if {$setup < 0 && [catch {repair_timing -setup -setup_margin 0.02} message]} {
+    puts "eco: setup repair stopped: $message"
+}
+if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 0.03 -setup_margin 0.0} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+# Remove the wires of every net on a new, resized or moved cell, so that both routers redo them
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $routes/eco_congestion.rpt
+
+# Route in detail, repair the antennas that the new routes break, and fill again
+detailed_route -output_drc $routes/eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $routes/eco_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+write_db $routes/eco.odb
+
+# Count router markers and antenna violations
+set markers 0
+if {[file exists $routes/eco_drc.rpt]} {
+    set handle [open $routes/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set antennas [check_antennas -report_file $routes/eco_antenna.rpt]
+puts "eco: $markers router markers, $antennas nets with antenna violations"
+
+# Time the repaired design with extracted parasitics
+file mkdir $routes/eco
+extract_corners $routes/eco
+foreach corner {slow fast} {
+    puts [format "eco: extracted, %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+if {$markers || $antennas} {
+    puts "eco: the repaired design is not clean"
+    exit 1
+}
+puts "eco: written $routes/eco.odb"

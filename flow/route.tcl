@@ -1,0 +1,93 @@
+# Routing
+
+source [file dirname [info script]]/setup.tcl
+read_db $build/cts/cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set routes $build/route
+file mkdir $routes
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr*}
+
+# Route on Metal2 to Metal5 with the layer capacity that placement's trial route used
+set_global_routing_settings
+
+# Route globally and stop on any overflow
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $routes/congestion.rpt -verbose} message]} {
+    puts "route: global route left overflow, see $routes/congestion.rpt ($message)"
+    exit 1
+}
+write_db $routes/global.odb
+
+# Report slack on the global routes
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        puts [format "route: %s, %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair electrical limits and then timing on the global routes
+# The routes detour around the banks, which placement's estimates can't see. Each repair is
+# legalized and its nets routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $routes/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $routes/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_slack "global route repaired"
+write_db $routes/global_repaired.odb
+
+# Repair antennas with diodes
+# The margin leaves room for the wires that the detailed router adds to each net.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Route in detail on the global routing layers, with pin access down to Metal1
+detailed_route -output_drc $routes/drc.rpt -verbose 1
+
+# Repair the antennas that the detailed routes still break, and route those nets again
+# Detailed routes differ from the global ones, so some nets break the rule again.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $routes/drc.rpt -verbose 1
+}
+
+# Fill the rows with plain fill cells only
+# Decap cells break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $routes/routed.odb
+
+# Count router markers and antenna violations
+set markers 0
+if {[file exists $routes/drc.rpt]} {
+    set handle [open $routes/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set antennas [check_antennas -report_file $routes/antenna.rpt]
+puts "route: $markers router markers, $antennas nets with antenna violations"
+
+# Time the routed design with extracted parasitics at both corners
+source [file dirname [info script]]/parasitics.tcl
+extract_corners $routes
+report_slack extracted
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 3 > $routes/setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 > $routes/hold_paths.rpt
+if {$markers || $antennas} {
+    puts "route: the routed design is not clean"
+    exit 1
+}
+puts "route: written $routes/routed.odb"
