@@ -75,3 +75,9 @@ set core_to_fabric [get_pins {
 # Keep the functional bound on the first synchronizer stages and qualified status, since no chain crosses
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric
+
+# In shift, test_mode routes each reset pin straight to the other domain's synchronizer of that reset.
+# Bound those two crossings from the pin, allowing the pin's 16 ns budget plus one functional period of wire,
+# because the clock bounds above would count the input delay against 7.142 ns.
+set_max_delay 23.142 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_pins {u_link_core.u_fabric_reset_sync.stage[0]*/D}]
+set_max_delay 23.142 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_link_fabric.u_core_reset_sync.stage[0]*/D}]

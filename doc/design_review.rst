@@ -118,7 +118,7 @@ it.
      - Every ``bist_`` input is registered near the south pins on the
        register tree before it fans out.
      - Sign-off clocks check (port skew) in the first full sign-off run
-     - not run
+     - passes (run 5, sign-off clocks check)
    * - R10
      - The plan gave 0.85 ns as the SRAM input hold at the slow corner. That
        holds for the address only. Data and mask need 1.03 to 1.05 ns, and a
@@ -127,7 +127,7 @@ it.
      - Figure corrected. The macros are clocked about 0.7 ns ahead of the
        register tree.
      - Sign-off hold at the slow and fast corners
-     - not run
+     - open: -7.5 ps at one A_DIN pin, fast corner (run 5)
    * - R11
      - Found at the first placement, not by the review. The placer filled
        the centre column between the middle macro rows with logic and spread
@@ -147,7 +147,10 @@ in ``runs/``): the density is moderate everywhere, and the centre column has
 room for its crossings (649 of 831 Metal4 tracks at the worst row), but nets
 that join the two bands beside a macro column overflow over the middle macro
 rows, so R8 stayed open until the placement change of R11 (run 3) brought
-the overflow to zero. R9 and R10 wait for the first full sign-off run. The other testbench runs
+the overflow to zero. In the first whole sign-off run (run 5) the clocks check
+passed, port skew included (R9), and hold passed at every corner except one
+SRAM data pin at the fast corner, 7.5 ps short, which the routed ECO stage
+was to repair (R10). The other testbench runs
 (``+test=workload``, ``+test=extremes``, ``+test=registers``, ``+test=bist``
 and ``+test=random_stalls``) cover the rest of the specification and are not
 tied to a finding.

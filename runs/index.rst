@@ -13,7 +13,11 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 1     d2e67b2     synthesis    n/a      n/a      n/a      n/a       n/a   500,961    `trial_synthesis.rst`
 2     53f584d     placement    -0.009   -0.009   -0.240   3,534     n/a   n/a        `first_placement.rst`
 3     5e7eadc     placement    -0.226   -0.453   -0.211   0         n/a   513,187    `channel_placement.rst`
+4     8551f15     route        -2.682   -34.1    -0.033   0         0     n/a        `first_route.rst`
+5     8551f15     sign-off     -2.617   n/a      -0.0075  0         n/a   n/a        `first_signoff.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
-Overflow is the global-route trial on the placed database (Metal2 to Metal5).
-DRC counts start with detailed routing.
+Overflow is the global-route trial on the placed database (Metal2 to Metal5),
+and the routing stage's own global route from run 4 on. DRC is the detailed
+router's marker count. Run 4 and later time with extracted parasitics and the
+built clock tree.

@@ -30,29 +30,29 @@ says = "XCHECK FAIL"
 # The scan shift simulation must catch a flop that loses its scan enable
 [[fault]]
 name = "scan_enable_cut"
-build = "sh tests/faults/scan_enable_cut.sh"
-command = "make scan-sim"
+build = "sh tests/faults/scan_enable_cut.sh build/arlon_cov/final/arlon_cov.v"
+command = "scripts/scan_shift_sim.sh build/arlon_cov/final/arlon_cov.v build/fault_scan"
 says = "SCAN SHIFT FAIL"
 
 # The latency check must catch a reset on the pass-through
 [[fault]]
 name = "passthrough_reset"
-build = "sh tests/faults/passthrough_reset.sh"
-command = "make latencies"
+build = "sh tests/faults/passthrough_reset.sh build/arlon_cov/final/arlon_cov.v"
+command = "sh -c 'CHECK_NETLIST=build/arlon_cov/final/arlon_cov.v openroad -exit -no_init scripts/check_latencies.tcl'"
 says = "LATENCY FAIL"
 
 # The latency check must catch an operand register that skips the queue read register
 [[fault]]
 name = "operand_bypass"
-build = "sh tests/faults/operand_bypass.sh"
-command = "make latencies"
+build = "sh tests/faults/operand_bypass.sh build/arlon_cov/final/arlon_cov.v"
+command = "sh -c 'CHECK_NETLIST=build/arlon_cov/final/arlon_cov.v openroad -exit -no_init scripts/check_latencies.tcl'"
 says = "LATENCY FAIL"
 
 # The outline check must catch a core of the wrong size
 [[fault]]
 name = "outline_shrink"
-build = "openroad -exit -no_init tests/faults/outline_shrink.tcl"
-command = "make outline"
+build = "sh -c 'CHECK_DB=build/arlon_cov/route/final.odb openroad -exit -no_init tests/faults/outline_shrink.tcl'"
+command = "sh -c 'CHECK_DB=build/arlon_cov/route/final.odb SYNTH_NETLIST=build/arlon_cov/synth/arlon_cov.v openroad -exit -no_init scripts/check_outline.tcl'"
 says = "OUTLINE FAIL"
 
 # Ports that the interface document defines but the function does not read
