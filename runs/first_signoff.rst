@@ -12,7 +12,13 @@ clean checkout: the stages ran one by one in the working build folder, from
 the scripts of commit 8551f15 (the route stage still without its
 post-route antenna loop).
 
-Verdict: SIGNOFF FAIL. Every failing item stands in ``signoff/pending``.
+The run was stopped during its last check, ``faults``, after every other
+check had reported, so it printed no verdict line. Its fault entries then
+called ``make``, which began to rebuild the flow inside the fault copy. The
+entries now name the final netlist and database directly, and ``faults`` was
+run alone afterwards (below). With slack, electrical and antenna failing,
+the verdict is SIGNOFF FAIL. Every failing item stands in
+``signoff/pending``.
 
 Results
 -------
@@ -47,6 +53,9 @@ sdc          pass
 electrical   fail     slew and capacitance on nets that cross between bands
 slack        fail     see below
 lvs          pass     the SRAMs are the kit's black boxes
+drc          pass     main and extra rules, 56 minutes; density not checked
+goals        pass     bench_cycles_per_snapshot 20 (limit 20)
+levels       n/a      no hardened block inside
 ============ ======== =========================================================
 
 Slack items that fail::
@@ -101,6 +110,19 @@ output, so the check now skips it. Its planted faults still fail it.
 
 The block is flat, so the flat timing check across a hierarchy does not
 apply.
+
+Planted faults
+--------------
+
+``signoff run --only faults`` on the same build, with the fault entries
+naming the final netlist and database (and listing them under ``needs``, as
+the build folder is over 3 GB): 5 of 5 pass. Each planted fault (a lost
+reset on a control output, a cut scan enable, a reset on the pass-through,
+an operand register that skips the queue read register, a shrunken core)
+turns the project's own check from pass to fail.
+
+The sign-off ``record`` check has no ``runs/signoff.csv`` yet, since no
+layout of this block is meant to be kept as a baseline.
 
 Shift-mode reset bound
 ----------------------

@@ -33,6 +33,7 @@ name = "scan_enable_cut"
 build = "sh tests/faults/scan_enable_cut.sh build/arlon_cov/final/arlon_cov.v"
 command = "scripts/scan_shift_sim.sh build/arlon_cov/final/arlon_cov.v build/fault_scan"
 says = "SCAN SHIFT FAIL"
+needs = ["build/arlon_cov/final/arlon_cov.v"]
 
 # The latency check must catch a reset on the pass-through
 [[fault]]
@@ -40,6 +41,7 @@ name = "passthrough_reset"
 build = "sh tests/faults/passthrough_reset.sh build/arlon_cov/final/arlon_cov.v"
 command = "sh -c 'CHECK_NETLIST=build/arlon_cov/final/arlon_cov.v openroad -exit -no_init scripts/check_latencies.tcl'"
 says = "LATENCY FAIL"
+needs = ["build/arlon_cov/final/arlon_cov.v"]
 
 # The latency check must catch an operand register that skips the queue read register
 [[fault]]
@@ -47,6 +49,7 @@ name = "operand_bypass"
 build = "sh tests/faults/operand_bypass.sh build/arlon_cov/final/arlon_cov.v"
 command = "sh -c 'CHECK_NETLIST=build/arlon_cov/final/arlon_cov.v openroad -exit -no_init scripts/check_latencies.tcl'"
 says = "LATENCY FAIL"
+needs = ["build/arlon_cov/final/arlon_cov.v"]
 
 # The outline check must catch a core of the wrong size
 [[fault]]
@@ -54,6 +57,7 @@ name = "outline_shrink"
 build = "sh -c 'CHECK_DB=build/arlon_cov/route/final.odb openroad -exit -no_init tests/faults/outline_shrink.tcl'"
 command = "sh -c 'CHECK_DB=build/arlon_cov/route/final.odb SYNTH_NETLIST=build/arlon_cov/synth/arlon_cov.v openroad -exit -no_init scripts/check_outline.tcl'"
 says = "OUTLINE FAIL"
+needs = ["build/arlon_cov/route/final.odb", "build/arlon_cov/synth/arlon_cov.v"]
 
 # Ports that the interface document defines but the function does not read
 [[allow]]

@@ -15,8 +15,8 @@ which fixed the outline at 46% starting utilization. The first whole
 sign-off run on the routed block (run 5) ends in SIGNOFF FAIL: setup at the
 slow corner misses by 2.6 ns on nets that detour between the two logic
 bands, with the slew, capacitance and antenna misses that
-`signoff/pending` lists. Everything else it checks passes, LVS and IR drop
-included; DRC is reported in the run record.
+`signoff/pending` lists. Everything else it checks passes, DRC, LVS and IR
+drop included.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ included; DRC is reported in the run record.
 | Global-route overflow | 0 | 0 | run 4, 8551f15 |
 | Static IR drop | 3% per rail | 0.15% on VDD and VSS | run 5, 8551f15 |
 | Antennas | none | 53 nets | run 5, 8551f15 |
-| DRC | clean | see run 5 | run 5, 8551f15 |
+| DRC | clean | pass, main and extra rules | run 5, 8551f15 |
 | LVS | clean | pass (SRAMs as the kit's black boxes) | run 5, 8551f15 |
 | Equivalence to synthesis and RTL | proved | pass (40 multiplier points by random simulation) | run 5, 8551f15 |
 
