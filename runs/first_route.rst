@@ -5,6 +5,12 @@ Run 4 starts from the placed database of run 3 (RTL e1ea728) and runs the
 clock tree (``flow/cts.tcl``), routing (``flow/route.tcl``) and the routed
 ECO stage (``flow/eco.tcl``). It is the first run through detailed routing.
 
+The GDS of run 5, drawn by ``scripts/gds_picture.py`` (macros, the routing
+channel between the middle macro rows, Metal1 to TopMetal1):
+
+.. image:: routed_first.png
+   :width: 640
+
 Clock tree
 ----------
 
