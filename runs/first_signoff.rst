@@ -111,6 +111,16 @@ output, so the check now skips it. Its planted faults still fail it.
 The block is flat, so the flat timing check across a hierarchy does not
 apply.
 
+Hand-off views
+--------------
+
+The finish stage wrote the DEF, the netlists, the abstract LEF, the pin
+order and the SPEF at both corners, and KLayout streamed the GDS with no
+error. The Liberty models were written afterwards from the same database,
+one OpenROAD session for each corner (``mat_tvalid`` clock-to-output 4.24 ns
+slow, 1.72 ns fast at the smallest load). No check has compared them with
+the layout.
+
 Planted faults
 --------------
 

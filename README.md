@@ -55,9 +55,11 @@ the slew and capacitance limits (cells of the MAC array and the accumulators
 sit in both bands' east ends, and their nets detour through the routing
 channel), the antenna repair after detailed routing, a 7.5 ps hold miss and
 the shift-mode reset bound. The routed ECO stage stops on RSZ-0074 and has
-not repaired anything yet. The hand-off Liberty models were not written, and
-`make signoff` has not yet run from a clean checkout: run 5 ran the stages
-one by one in the working build folder.
+not repaired anything yet. The hand-off views (GDS, LEF, netlist, SPEF, pin
+order, and Liberty at the slow and fast corners, each written in a session
+with one corner loaded) exist for run 5's database only, and `make signoff`
+has not yet run from a clean checkout: run 5 ran the stages one by one in
+the working build folder.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
