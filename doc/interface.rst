@@ -39,13 +39,29 @@ next settings transfer from the register side (at most 40 ``core_clk`` plus
 40 ``fabric_clk`` cycles). The register side shows the reset as
 ``STATUS.CORE_IN_RESET`` and sets ``IRQ_STATUS.CORE_RESET``.
 
-A fabric reset clears every register to its reset value. During it the AHB
-port keeps ``ahb_hreadyout`` high, ignores writes and reads 0. The core sees
-the fabric reset through a synchronizer and treats the block as disabled from
-then until the first settings transfer after the reset ends, so snapshots in
-the queue are finished and no new snapshot is accepted. Counter and status
-registers read 0 after a fabric reset until the next status transfer, which
-brings the core's current values.
+A core reset keeps nothing of the settings, and needs no register write to
+recover: the settings transfer repeats without pause (see the settings and
+status transfer below), so the next transfer after the reset brings the
+register values back to the core, and the ingest then waits for a frame mark.
+A core reset never changes a register value.
+
+A fabric reset clears every register to its reset value. The register file
+leaves reset on the second ``fabric_clk`` edge after ``fabric_rst_n`` rises.
+The AHB port's address-phase stage has no reset and samples every address
+phase, during the reset too. A transfer whose address phase the block takes
+while its register file is still in reset, such as one in the first cycle
+after ``fabric_rst_n`` rises, waits in its data phase with ``ahb_hreadyout``
+low until the register file has left reset, and is then served against the
+reset values, so no transfer completes while the registers are in reset and
+none is lost. With no such transfer, ``ahb_hreadyout`` is high during the
+reset. ``ahb_hready`` must be high at least once while ``fabric_rst_n`` is
+low, as it is on any AHB-Lite bus whose slaves all drive ``HREADYOUT`` high in
+reset; that edge clears the stage's power-up state.
+
+The core sees the fabric reset through a synchronizer and treats the block as
+disabled from then until the first settings transfer after the reset ends
+(see Enable below). Counter and status registers read 0 after a fabric reset
+until the next status transfer, which brings the core's current values.
 
 The pass-through has no reset and is not affected by either reset.
 
@@ -133,8 +149,16 @@ TLAST_EARLY.
 while hunting. Beats of a discarded snapshot that were taken before its error
 are not counted. Snapshots that were complete before the error are processed
 normally. The frame is abandoned: matrices of it that were finished before
-the error are sent, and the rest are never sent. The next frame starts from
-group 0.
+the error are sent, and the rest are never sent. The next frame starts at
+detection 0 of group 0 with the counts taken at its own mark, whatever
+position the abandoned frame had reached; the sequencer learns of the new
+frame from its first snapshot, not from the error.
+
+Two cases follow from these rules. A frame that is one or more snapshots
+short ends in MARK_INSIDE on the next frame's mark, and that mark is dropped
+with the error, so the next frame is lost too and the ingest starts at the
+mark after it. A snapshot without a mark after the last snapshot of a frame
+is MARK_MISSING, so it never starts a frame.
 
 Enable
 ~~~~~~
@@ -143,6 +167,18 @@ While ``CTRL.ENABLE`` is 0 (as seen by the core), the ingest finishes the
 snapshot in progress and then holds ``snap_tready`` low. Snapshots already in
 the queue are processed and their matrices sent. While hunting, the ingest
 drops beats only when enabled.
+
+Disabling stops the west stream at a snapshot boundary; it does not drop
+beats and does not end the frame. The frame position, the counts taken at the
+frame's mark and the partial sums are kept, so when the block is enabled
+again the ingest takes the next snapshot of the same frame, and counts
+written while disabled apply from the next frame mark. This holds whether
+the block was disabled by a write of ``CTRL.ENABLE`` or by a fabric reset: a
+fabric reset in mid-frame stalls the stream at the next snapshot boundary,
+and after software writes the counts and ``CTRL.ENABLE`` again, the frame
+goes on and its matrices are those of an uninterrupted frame. A source that
+cannot wait must end its frame itself; the ingest's framing rules then
+apply.
 
 Flow control
 ~~~~~~~~~~~~
@@ -167,7 +203,8 @@ mat_tvalid     out   Beat valid
 mat_tready     in    Beat taken when high together with ``mat_tvalid``
 mat_tdata      out   [63:0] two 32-bit words, described below
 mat_tlast      out   Last beat of a matrix
-mat_tuser      out   [6:0] detection index of the matrix, on every beat
+mat_tuser      out   [7:0] bits [6:0] detection index of the matrix, on
+                     every beat; bit 7 high on the first beat of a matrix
 ============== ===== ========================================================
 
 Each matrix is sent once, after the snapshot of its detection in the last
@@ -199,6 +236,13 @@ At L = 3 this is 9 words (R00, R11, R22, re R01, im R01, re R02, im R02,
 re R12, im R12) in five beats, the upper half of the fifth beat zero. At
 L = 4 it is 16 words in eight beats.
 
+A core reset that comes while a matrix is partly sent cuts it: ``mat_tvalid``
+falls and the rest of that matrix is never sent, so no ``mat_tlast`` ends it.
+The receiver's own state is not reset. The first beat of every matrix has
+``mat_tuser[7]`` high, so a receiver that sees it while a matrix is
+unfinished discards the beats it holds and starts a new matrix; it never
+joins beats of two matrices, even when both have the same detection index.
+
 The output buffer holds two matrices. When it is full the sequencer stops at
 a snapshot boundary, the queue fills, and then ``snap_tready`` falls. No
 matrix is lost or repeated under any pattern of ``mat_tready``.
@@ -221,7 +265,8 @@ reset. The bus is not otherwise used by the block.
 North: register interface
 -------------------------
 
-AHB-Lite slave on ``fabric_clk``, always zero wait states and OKAY.
+AHB-Lite slave on ``fabric_clk``, zero wait states and OKAY except while
+its register file is in reset (see Clocks and resets).
 
 ============== ===== ========================================================
 Port           Dir   Description
@@ -233,7 +278,8 @@ ahb_hwrite     in    Write
 ahb_hsize      in    [2:0] not decoded
 ahb_hwdata     in    [31:0] write data, in the data phase
 ahb_hready     in    Previous transfer complete
-ahb_hreadyout  out   Always high
+ahb_hreadyout  out   High, except in the data phase of a transfer taken
+                     while the register file is in reset
 ahb_hresp      out   Always low (OKAY)
 ahb_hrdata     out   [31:0] read data, in the data phase
 irq            out   Interrupt, high while any bit of IRQ_STATUS and
