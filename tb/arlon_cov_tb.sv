@@ -48,9 +48,15 @@ module arlon_cov_tb;
   localparam int MAT_PERIODIC = 2;
   localparam int MAT_RANDOM = 3;
   localparam int MAT_LOW = 4;
+  localparam int MAT_COUNTED = 5;
+
+  // register access around a fabric reset
+  localparam int ACCESS_WRITE_FIRST = 1;
+  localparam int ACCESS_READ_FIRST = 2;
+  localparam int ACCESS_WRITE_IN_RESET = 3;
 
   localparam int STIM_DEPTH = 16384;
-  localparam int EXPECT_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 16384;
 
   // settings and status cross within 40 cycles of each clock
   localparam int SETTLE_CYCLES = 44;
@@ -104,7 +110,7 @@ module arlon_cov_tb;
   logic        mat_tready;
   logic [63:0] mat_tdata;
   logic        mat_tlast;
-  logic [6:0]  mat_tuser;
+  logic [7:0]  mat_tuser;
   logic [63:0] cube_in_data;
   logic [7:0]  cube_in_side;
   logic [63:0] cube_out_data;
@@ -115,7 +121,7 @@ module arlon_cov_tb;
   logic        ahb_hwrite;
   logic [2:0]  ahb_hsize;
   logic [31:0] ahb_hwdata;
-  logic        ahb_hready;
+  wire         ahb_hready;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
@@ -169,11 +175,19 @@ module arlon_cov_tb;
   // Core-side monitors
   // ---------------------------------------------------------------------------
 
-  logic [75:0] expect_memory [0:EXPECT_DEPTH-1];
+  logic [79:0] expect_memory [0:EXPECT_DEPTH-1];
   int    expect_index = 0;
   int    beats_checked = 0;
   int    beat_in_matrix = 0;
   int    matrices_taken = 0;
+  int    beats_per_matrix = 5;
+
+  // Receiver of the east stream. It is never reset: it keeps the beats of an unfinished matrix, each with the
+  // expectation entry that it was compared with (-1 for none), until mat_tlast or the next first-beat flag.
+  int    receiver_entries [$];
+  logic [7:0] receiver_users [$];
+  int    receiver_matrices = 0;
+  int    receiver_discards = 0;
   int    beats_accepted = 0;
   int    snapshots_accepted = 0;
   int    stall_run = 0;
@@ -184,6 +198,7 @@ module arlon_cov_tb;
   int    mat_high_cycles = 0;
   int    mat_ready_percent = 100;
   int    mat_phase = 0;
+  int    mat_credit = 0;
 
   // hold until the queue is full
   int    hold_base = 0;
@@ -204,7 +219,7 @@ module arlon_cov_tb;
   bit          mat_waiting = 1'b0;
   logic [63:0] mat_waiting_data;
   logic        mat_waiting_last;
-  logic [6:0]  mat_waiting_user;
+  logic [7:0]  mat_waiting_user;
 
   // pass-through history
   logic [71:0] cube_history [0:3];
@@ -231,13 +246,49 @@ module arlon_cov_tb;
       bist_read_valid[stage] = 1'b0;
   end
 
-  function automatic string beat_text(input logic last, input logic [6:0] user, input logic [63:0] data);
-    return $sformatf("last %0d det %0d data %016h", last, user, data);
+  function automatic string beat_text(input logic last, input logic [7:0] user, input logic [63:0] data);
+    return $sformatf("first %0d last %0d det %0d data %016h", user[7], last, user[6:0], data);
+  endfunction
+
+  function automatic bit first_entry(input int index);
+    return index >= 0 && expect_memory[index][79:76] == EXPECT_BEAT && expect_memory[index][71];
+  endfunction
+
+  // Check a matrix that the receiver has assembled: whole, from one matrix, in order
+  function automatic void receiver_check();
+    int count = receiver_entries.size();
+    bit joined = 1'b0;
+    for (int n = 1; n < count; n++)
+      if (receiver_entries[n] != receiver_entries[n - 1] + 1 || receiver_users[n][6:0] != receiver_users[0][6:0])
+        joined = 1'b1;
+    if (count != beats_per_matrix || joined || !first_entry(receiver_entries[0]))
+      fail($sformatf("receiver assembled a matrix of %0d beats from expectation entries %0d to %0d, detections %0d to %0d%s",
+                     count, receiver_entries[0], receiver_entries[count - 1], receiver_users[0][6:0],
+                     receiver_users[count - 1][6:0], joined ? ", mixing beats of two matrices" : ""));
+    receiver_matrices++;
+  endfunction
+
+  // Take one beat into the receiver, as the interface asks of a receiver
+  function automatic void receiver_take(input int entry, input logic [7:0] user, input logic last);
+    if (user[7] === 1'b1 && receiver_entries.size() > 0) begin
+      $display("[%0.1f ns] %s: receiver discards %0d beats of an unfinished matrix", $realtime, test_name,
+               receiver_entries.size());
+      receiver_entries.delete();
+      receiver_users.delete();
+      receiver_discards++;
+    end
+    receiver_entries.push_back(entry);
+    receiver_users.push_back(user);
+    if (last === 1'b1) begin
+      receiver_check();
+      receiver_entries.delete();
+      receiver_users.delete();
+    end
   endfunction
 
   // Outputs are sampled at the falling edge, where they hold the values that the next rising edge takes.
   always @(negedge core_clk) begin
-    logic [75:0] entry;
+    logic [79:0] entry;
     logic [71:0] cube_now;
     logic        read_now;
     logic [31:0] read_word;
@@ -272,19 +323,24 @@ module arlon_cov_tb;
         mat_waiting_last = mat_tlast;
         mat_waiting_user = mat_tuser;
 
-        // scoreboard
+        // scoreboard, beat by beat, with the first-beat flag in mat_tuser[7]
         if (mat_tvalid === 1'b1 && mat_tready === 1'b1) begin
+          int compared = -1;
           entry = expect_memory[expect_index];
-          if (entry[75:72] != EXPECT_BEAT) begin
+          if (entry[79:76] != EXPECT_BEAT) begin
             fail($sformatf("unexpected matrix beat %s after matrix %0d", beat_text(mat_tlast, mat_tuser, mat_tdata),
                            matrices_taken));
           end else begin
-            if ({mat_tlast, mat_tuser, mat_tdata} !== entry[71:0])
+            if ({mat_tlast, mat_tuser, mat_tdata} !== entry[72:0])
               fail($sformatf("matrix %0d beat %0d: got %s, expected %s", matrices_taken, beat_in_matrix,
-                             beat_text(mat_tlast, mat_tuser, mat_tdata), beat_text(entry[71], entry[70:64], entry[63:0])));
+                             beat_text(mat_tlast, mat_tuser, mat_tdata), beat_text(entry[72], entry[71:64], entry[63:0])));
+            compared = expect_index;
             expect_index++;
             beats_checked++;
           end
+          receiver_take(compared, mat_tuser, mat_tlast);
+          if (mat_mode == MAT_COUNTED && mat_credit > 0)
+            mat_credit--;
           beat_in_matrix++;
           if (mat_tlast === 1'b1) begin
             matrices_taken++;
@@ -372,6 +428,7 @@ module arlon_cov_tb;
         mat_phase = (mat_phase + 1) % (mat_low_cycles + mat_high_cycles);
       end
       MAT_RANDOM: mat_tready <= $urandom_range(99) < mat_ready_percent;
+      MAT_COUNTED: mat_tready <= mat_credit > 0;
       default: mat_tready <= 1'b0;
     endcase
   end
@@ -391,10 +448,64 @@ module arlon_cov_tb;
     irq_stable = 0;
   endfunction
 
+  // A default slave drives HREADY high, except in the data phase of a transfer of this block, where the bus
+  // follows ahb_hreadyout. ahb_hready_other is the rest of the bus.
+  logic ahb_hready_other = 1'b1;
+  bit   ahb_data_phase = 1'b0;
+  bit   ahb_data_phase_next = 1'b0;
+  bit   ahb_taken_in_reset = 1'b0;
+  bit   ahb_taken_in_reset_next = 1'b0;
+  int   fabric_edges_released = 0;
+  int   ahb_wait_states = 0;
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : ahb_hready_other;
+
+  // The register file is in reset on every fabric_clk edge with fabric_rst_n low and, through the synchronizer, on
+  // the first two edges after it rises.
+  function automatic bit register_file_in_reset();
+    if (fabric_rst_n !== 1'b1)
+      return 1'b1;
+    return !test_mode && fabric_edges_released < 2;
+  endfunction
+
+  always @(negedge fabric_clk) begin
+    bit in_reset;
+    in_reset = register_file_in_reset();
+
+    // wait states only in the data phase of a transfer taken in reset
+    if (monitors_on) begin
+      if (ahb_data_phase) begin
+        if (ahb_hreadyout === 1'b1 && in_reset)
+          fail("AHB transfer completes on a fabric_clk edge where the register file is in reset");
+        if (ahb_hreadyout !== 1'b1 && !ahb_taken_in_reset)
+          fail("ahb_hreadyout low in the data phase of a transfer taken out of reset");
+        if (ahb_hreadyout !== 1'b1 && !in_reset && fabric_edges_released > 4)
+          fail($sformatf("ahb_hreadyout still low %0d fabric_clk cycles after the register file left reset",
+                         fabric_edges_released - 2));
+      end else if (ahb_hreadyout !== 1'b1) begin
+        fail("ahb_hreadyout low with no transfer of this block in its data phase");
+      end
+    end
+
+    // address phase taken on the coming edge
+    ahb_data_phase_next = ahb_data_phase;
+    ahb_taken_in_reset_next = ahb_taken_in_reset;
+    if (ahb_hready === 1'b1) begin
+      ahb_data_phase_next = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+      ahb_taken_in_reset_next = in_reset;
+    end
+    if (ahb_data_phase && ahb_hready !== 1'b1)
+      ahb_wait_states++;
+    fabric_edges_released = fabric_rst_n === 1'b1 ? fabric_edges_released + 1 : 0;
+  end
+
+  always @(posedge fabric_step) begin
+    ahb_data_phase = ahb_data_phase_next;
+    ahb_taken_in_reset = ahb_taken_in_reset_next;
+  end
+
   always @(negedge fabric_clk) begin
     if (monitors_on) begin
-      if (ahb_hreadyout !== 1'b1)
-        fail("ahb_hreadyout low");
       if (ahb_hresp !== 1'b0)
         fail("ahb_hresp not OKAY");
       if (fabric_reset_window && irq !== 1'b0)
@@ -447,7 +558,7 @@ module arlon_cov_tb;
     ahb_haddr <= '0;
     ahb_hwrite <= 1'b0;
     ahb_hsize <= 3'b010;
-    ahb_hready <= 1'b1;
+    ahb_hready_other <= 1'b1;
   endtask
 
   task automatic ahb_acquire();
@@ -460,8 +571,10 @@ module arlon_cov_tb;
     ahb_busy = 1'b0;
   endtask
 
-  // Issue transfers[0:count-1] back to back. Call just after a fabric_clk edge.
+  // Issue transfers[0:count-1] back to back, holding each address phase while the data phase before it waits.
+  // Call just after a fabric_clk edge.
   task automatic ahb_run(input int count);
+    int waits = 0;
     for (int n = 0; n <= count; n++) begin
       if (n < count) begin
         ahb_hsel <= transfers[n].select;
@@ -469,13 +582,23 @@ module arlon_cov_tb;
         ahb_haddr <= transfers[n].address;
         ahb_hwrite <= transfers[n].write;
         ahb_hsize <= transfers[n].size;
-        ahb_hready <= transfers[n].ready;
+        ahb_hready_other <= transfers[n].ready;
       end else begin
         ahb_idle();
       end
       if (n > 0)
         ahb_hwdata <= transfers[n - 1].write ? transfers[n - 1].data : $urandom;
       @(negedge fabric_clk);
+      if (n > 0 && ahb_data_phase && ahb_hready !== 1'b1) begin
+        @(posedge fabric_step);
+        n--;
+        waits++;
+        if (waits > 1000) begin
+          fail("AHB transfer still waiting after 1000 cycles");
+          $finish;
+        end
+        continue;
+      end
       if (n > 0)
         read_data[n - 1] = ahb_hrdata;
       @(posedge fabric_step);
@@ -637,7 +760,7 @@ module arlon_cov_tb;
   // Wait until every expected beat before the next marker has been taken.
   task automatic wait_for_marker(input string where_text);
     longint start = core_cycle;
-    while (expect_memory[expect_index][75:72] != EXPECT_MARKER) begin
+    while (expect_memory[expect_index][79:76] != EXPECT_MARKER) begin
       @(posedge core_step);
       if (core_cycle - start > 60000) begin
         fail($sformatf("matrices missing %s: %0d taken, next expected is entry %0d", where_text, matrices_taken,
@@ -761,6 +884,8 @@ module arlon_cov_tb;
         end
         OP_CORE_RESET: begin
           activity();
+          if (argument[7:4] != 0)
+            cut_matrix(int'(argument[7:4]));
           fork
             core_reset_sequence(int'(data), argument[0]);
           join_none
@@ -768,7 +893,7 @@ module arlon_cov_tb;
         OP_FABRIC_RESET: begin
           activity();
           fork
-            fabric_reset_sequence(data);
+            fabric_reset_sequence(int'(argument), data);
           join_none
         end
         OP_MODE: set_mode(argument, data);
@@ -874,6 +999,27 @@ module arlon_cov_tb;
   // Resets and enable
   // ---------------------------------------------------------------------------
 
+  // Let the receiver take the first beats of the matrix on offer, and return just after the edge that takes the
+  // last of them, so that the core reset that follows cuts the matrix there.
+  task automatic cut_matrix(input int beats);
+    longint start = core_cycle;
+    while (mat_tvalid !== 1'b1) begin
+      @(posedge core_step);
+      if (core_cycle - start > 5000) begin
+        fail("no matrix on offer for the core reset in mid-matrix");
+        return;
+      end
+    end
+    if (!first_entry(expect_index))
+      fail($sformatf("the matrix on offer is not at its first beat (expectation entry %0d)", expect_index));
+    mat_credit = beats;
+    mat_mode = MAT_COUNTED;
+    while (mat_credit > 0)
+      @(posedge core_step);
+    $display("[%0.1f ns] %s: core reset after the receiver took %0d of %0d beats of a matrix", $realtime, test_name,
+             beats, beats_per_matrix);
+  endtask
+
   // Called at a core_clk edge, so the next beat is on offer when the reset is asserted. With both_active set,
   // snap_tready and mat_tvalid must have been high in the cycle before, or the check on the reset cycle proves nothing.
   task automatic core_reset_sequence(input int hold, input bit both_active);
@@ -889,7 +1035,7 @@ module arlon_cov_tb;
     core_reset_window <= 1'b1;
     bist_blocked = 1'b1;
     @(posedge core_step);
-    while (expect_memory[expect_index][75:72] != EXPECT_MARKER)
+    while (expect_memory[expect_index][79:76] != EXPECT_MARKER)
       expect_index++;
     expect_index++;
     beat_in_matrix = 0;
@@ -928,12 +1074,22 @@ module arlon_cov_tb;
     bist_blocked = 1'b0;
   endtask
 
-  task automatic fabric_reset_sequence(input logic [63:0] restore);
+  task automatic release_fabric_reset();
+    fabric_rst_n <= 1'b1;
+    fabric_reset_window <= 1'b0;
+  endtask
+
+  // Assert fabric_rst_n in mid-traffic. The access argument places a DET_COUNT write or read in the first cycle after
+  // the release, or a write whose address phase is taken while fabric_rst_n is low. Either waits with ahb_hreadyout
+  // low until the register file has left reset and is then served against the reset values.
+  task automatic fabric_reset_sequence(input int access, input logic [63:0] restore);
     int beats_at_reset;
     int beats_stopped;
     int snapshots_stopped;
+    int waits;
     logic [31:0] value;
     logic [31:0] expected_status;
+    logic [31:0] det = {24'b0, restore[23:16]};
     ahb_acquire();
     @(posedge fabric_step);
     fabric_rst_n <= 1'b0;
@@ -943,28 +1099,34 @@ module arlon_cov_tb;
     irq_changed();
     beats_at_reset = beats_accepted;
     $display("[%0.1f ns] %s: fabric reset asserted after %0d beats", $realtime, test_name, beats_at_reset);
+    repeat (2) @(posedge fabric_step);
 
-    // writes ignored and reads 0 in reset
-    @(posedge fabric_step);
-    transfers[0] = transfer(1'b1, CTRL, 32'h1);
-    transfers[1] = transfer(1'b0, CTRL);
-    transfers[2] = transfer(1'b1, IRQ_ENABLE, 32'h7);
-    transfers[3] = transfer(1'b0, DET_COUNT);
-    transfers[4] = transfer(1'b0, IRQ_ENABLE);
-    transfers[5] = transfer(1'b0, STATUS);
-    ahb_run(6);
-    for (int n = 1; n < 6; n += 1)
-      if (!transfers[n].write)
-        compare($sformatf("%s in fabric reset", register_name(int'(transfers[n].address) / 4)), read_data[n], 32'h0);
-    repeat (3) @(posedge fabric_step);
+    // write taken in reset, released while it waits
+    if (access == ACCESS_WRITE_IN_RESET) begin
+      transfers[0] = transfer(1'b1, DET_COUNT, det);
+      transfers[1] = transfer(1'b0, DET_COUNT);
+      waits = ahb_wait_states;
+      fork
+        ahb_run(2);
+        begin
+          repeat (4) @(posedge fabric_step);
+          release_fabric_reset();
+        end
+      join
+      $display("[%0.1f ns] %s: write taken in fabric reset done after %0d wait states", $realtime, test_name,
+               ahb_wait_states - waits);
+      compare("DET_COUNT after a write taken in fabric reset", read_data[1], det);
+    end else begin
+      repeat (2) @(posedge fabric_step);
+      release_fabric_reset();
+    end
 
-    // Release, then write on the release edge and read from the first cycle after it. In test mode there is no
-    // synchronizer, so the write is sampled on the first edge after the port rises and must be taken.
-    fabric_rst_n <= 1'b1;
-    fabric_reset_window <= 1'b0;
-    if (!test_mode)
-      @(posedge fabric_step);
-    transfers[0] = transfer(1'b1, DET_COUNT, 32'd7);
+    // The first transfer's address phase is in the first cycle after the release. In test mode the register file
+    // leaves reset with the port, so that transfer has no wait state.
+    if (access == ACCESS_WRITE_FIRST)
+      transfers[0] = transfer(1'b1, DET_COUNT, det);
+    else
+      transfers[0] = transfer(1'b0, DET_COUNT);
     transfers[1] = transfer(1'b0, STATUS);
     transfers[2] = transfer(1'b0, SNAPSHOT_COUNT);
     transfers[3] = transfer(1'b0, DET_COUNT);
@@ -973,10 +1135,20 @@ module arlon_cov_tb;
     transfers[6] = transfer(1'b0, IRQ_ENABLE);
     transfers[7] = transfer(1'b0, IRQ_STATUS);
     transfers[8] = transfer(1'b0, ERROR);
+    waits = ahb_wait_states;
     ahb_run(9);
+    if (access == ACCESS_WRITE_FIRST)
+      $display("[%0.1f ns] %s: DET_COUNT write in the first cycle after fabric reset, %0d wait states", $realtime,
+               test_name, ahb_wait_states - waits);
+    if (access == ACCESS_READ_FIRST)
+      $display("[%0.1f ns] %s: DET_COUNT read in the first cycle after fabric reset, %0d wait states", $realtime,
+               test_name, ahb_wait_states - waits);
+    if (access == ACCESS_READ_FIRST)
+      compare("DET_COUNT read in the first cycle after fabric reset", read_data[0], 32'h1);
     compare("STATUS in the first cycle after fabric reset", read_data[1], 32'(subarray) << 24, 32'hFFFF_FFFE);
     compare("SNAPSHOT_COUNT after fabric reset", read_data[2], 32'h0);
-    compare("DET_COUNT after fabric reset", read_data[3], test_mode ? 32'd7 : 32'd1);
+    compare(access == ACCESS_WRITE_FIRST ? "DET_COUNT after a write in the first cycle after fabric reset" :
+            "DET_COUNT after fabric reset", read_data[3], access == ACCESS_READ_FIRST ? 32'h1 : det);
     compare("CTRL after fabric reset", read_data[4], 32'h0);
     compare("GROUP_COUNT after fabric reset", read_data[5], 32'h1);
     compare("IRQ_ENABLE after fabric reset", read_data[6], 32'h0);
@@ -1338,8 +1510,9 @@ module arlon_cov_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     case (test_name)
-      "workload": watchdog_us = 400.0;
-      "count_change", "backpressure": watchdog_us = 300.0;
+      "count_change": watchdog_us = 600.0;
+      "workload", "framing": watchdog_us = 400.0;
+      "backpressure", "core_reset", "fabric_reset": watchdog_us = 300.0;
       default: watchdog_us = 200.0;
     endcase
 
@@ -1359,7 +1532,7 @@ module arlon_cov_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'b010;
     ahb_hwdata = '0;
-    ahb_hready = 1'b1;
+    ahb_hready_other = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     test_mode = test_name == "test_mode";
@@ -1387,7 +1560,8 @@ module arlon_cov_tb;
     repeat (4) @(posedge fabric_step);
 
     // Release the fabric reset and read from the release edge on. In test mode the first edge after the port rises
-    // takes the first transfer.
+    // takes the first transfer. A read taken while the register file is still in reset waits and returns the reset
+    // value.
     fabric_rst_n <= 1'b1;
     fabric_reset_window <= 1'b0;
     if (!test_mode)
@@ -1402,7 +1576,7 @@ module arlon_cov_tb;
     if (test_mode)
       compare("DET_COUNT read on the first edge after fabric reset", read_data[0], 32'h1);
     else
-      compare("DET_COUNT read on the fabric reset release edge", read_data[0], 32'h0);
+      compare("DET_COUNT read on the fabric reset release edge", read_data[0], 32'h1);
     compare("DET_COUNT in the first cycle after fabric reset", read_data[1], 32'h1);
     compare("GROUP_COUNT after fabric reset", read_data[2], 32'h1);
     compare("STATUS after fabric reset", read_data[3], 32'h0, 32'h00FF_FFFE & ~STATUS_APPLIED);
@@ -1414,6 +1588,7 @@ module arlon_cov_tb;
       subarray = 3;
     end
     cycles_per_snapshot = 2 * (13 - subarray);
+    beats_per_matrix = subarray == 3 ? 5 : 8;
     compare("STATUS after reset", value, 32'h0, 32'h00FF_FFFF & ~STATUS_APPLIED);
     check_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, " after reset");
     irq_known = 1'b1;
