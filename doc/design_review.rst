@@ -141,6 +141,88 @@ it.
        fails on any row or cell in the channel
      - passes (run 3)
 
+A second reading of the plan against the requirements raised six more
+cases, all about resets, framing and counts at the edges of a frame. Four
+held for the plan but not for the design, which already met them, and two
+needed a change to the RTL. Each has a directed test in the run named. The
+four that the design met also passed on the RTL before the two changes, in a
+copy of the bench with the start-up read and the first-beat check relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - Counts written for frame N+1 while up to 85 snapshots of frame N
+       were still queued. Copying them at N+1's mark ended N early and took
+       its last detections as group 0 of N+1.
+     - high
+     - The ingest takes the counts at the mark and hands them to the
+       sequencer with the frame's first queue slot. It holds the next mark
+       until the sequencer has taken them.
+     - ``+test=count_change`` (100 x 4 at full rate, DET_COUNT = 50 written
+       in group 1 and in the last group, then a 50 x 4 frame)
+     - already met by the design
+   * - R13
+     - A framing error in mid-frame left the sequencer at its old place, so
+       the next frame's sums were added to the wrong matrices. A short frame
+       and an extra snapshot after a frame were not defined.
+     - high
+     - The sequencer starts every frame at detection 0 of group 0 when it
+       meets the frame's first slot. The interface document now states that
+       a short frame loses the next one with its mark and that an extra
+       snapshot is MARK_MISSING.
+     - ``+test=framing`` (early ``snap_tlast`` in snapshot 150 of 400, a
+       frame one snapshot short, an extra unmarked snapshot)
+     - already met by the design
+   * - R14
+     - A core reset alone cleared the core's copy of the settings, and with
+       no new register write the core stayed disabled while the registers
+       read enabled.
+     - high
+     - The settings transfer repeats without pause, so the register values
+       reach the core again after its reset.
+     - ``+test=core_reset`` (reset in mid-traffic with no register write
+       after it, then an exact 100 x 4 frame)
+     - already met by the design
+   * - R15
+     - A write whose address phase came in the first cycle after
+       ``fabric_rst_n`` rose met the register file still in reset, and was
+       answered OKAY and lost. AHB-Lite lets no slave refuse an address
+       phase.
+     - high
+     - The address-phase stage has no reset and ``ahb_hreadyout`` is held
+       low in that transfer's data phase until the registers are out of
+       reset, when it is served.
+     - ``+test=fabric_reset`` and the start-up of every run (a read and a
+       write in the first cycle, ``ahb_hready`` driven as a bus drives it)
+     - fixed (every run failed on the RTL before the fix)
+   * - R16
+     - A fabric reset in mid-frame stopped the core at an undefined point,
+       and what happened to the queue, the frame and the stream was left
+       open.
+     - medium
+     - Disabling, by a write or by a fabric reset, stalls the west stream
+       at a snapshot boundary and keeps the frame. After the next enable the
+       frame goes on, and new counts apply from the next mark.
+     - ``+test=fabric_reset`` (reset near detection 50 of group 2, frame
+       exact after the enable, new counts on the next frame)
+     - already met by the design, now stated in the interface document
+   * - R17
+     - A core reset after two beats of a five-beat matrix left the angle
+       solver with two beats that it joined to the next matrix.
+     - medium
+     - ``mat_tuser[7]`` marks the first beat of every matrix, and a
+       receiver drops an unfinished matrix when it sees the flag.
+     - ``+test=core_reset`` (cuts after 1 to 4 beats, receiver never reset)
+     - fixed (every run failed on the RTL before the fix)
+
 The bench rows passed in the sign-off bench run at commit ae69192, where the
 R5 assertion never fired. R7 and R8 were read at the first placement (run 2
 in ``runs/``): the density is moderate everywhere, and the centre column has

@@ -75,10 +75,18 @@ While the logic behind a port is in reset, the port accepts no transfer:
   next frame mark, so the detection stage must restart with a frame. The block
   takes its settings back from the registers by itself within 40
   ``fabric_clk`` plus 40 ``core_clk`` cycles after the release.
-* Fabric reset. The AHB-Lite slave stays ready (``ahb_hreadyout`` high,
-  OKAY), ignores writes and reads 0. The registers return to their reset
-  values, and the core finishes the snapshots it holds and then stops. You
-  must write the counts and CTRL.ENABLE again to restart it.
+* Fabric reset. The registers return to their reset values, and the core
+  finishes the snapshots it holds and then stalls the west stream at a
+  snapshot boundary, keeping its place in the frame. You must write the
+  counts and CTRL.ENABLE again to restart it, and the frame then goes on. A
+  transfer whose address phase the block takes while its registers are in
+  reset (one in the first cycle after ``fabric_rst_n`` rises, or one from a
+  master that is not in reset) waits with ``ahb_hreadyout`` low until the
+  registers are out of reset, and is then served. ``ahb_hready`` must be high
+  at least once while ``fabric_rst_n`` is low, as on any AHB-Lite bus.
+* Matrix stream. A core reset can cut a matrix after any beat. The first beat
+  of every matrix has ``mat_tuser[7]`` high: the angle solver must drop any
+  beats it holds of an unfinished matrix when it sees that flag.
 
 The pass-through has no reset, and neither reset disturbs the cube write bus.
 ``test_mode`` must be low in functional use. When it is high, each reset pin

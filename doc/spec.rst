@@ -373,9 +373,19 @@ Pass-through            Not affected.                                Not affecte
 
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset ``snap_tready`` and ``mat_tvalid`` are low and BIST accesses are
-ignored until the synchronized release. During a fabric reset the AHB port
-keeps ``ahb_hreadyout`` high, ignores writes and reads 0. The cube write bus
-is not a transfer into the block's logic and passes unchanged.
+ignored until the synchronized release. The AHB port's address-phase stage
+has no reset, so it takes an address phase while the register file is still
+in reset, such as one in the first ``fabric_clk`` cycle after
+``fabric_rst_n`` rises, and holds ``ahb_hreadyout`` low in that transfer's
+data phase until the register file is out of reset. The transfer is then
+served against the reset values, so none completes against registers in
+reset and none is lost. The cube write bus is not a transfer into the
+block's logic and passes unchanged.
+
+A core reset cuts a matrix that is partly sent. Its first beat, like the
+first beat of every matrix, carries ``mat_tuser[7]``, so the angle solver,
+whose state the reset does not touch, drops the cut matrix when the next one
+starts.
 
 DFT
 ---
@@ -534,7 +544,7 @@ North         west half of the column    ``ahb_*``, ``irq``, ``fabric_clk``,    
                                          ``fabric_rst_n``
 North         east half of the column    ``cube_in_*``, ``core_clk``, ``core_rst_n``    74
 West          band A                     ``snap_*``                                     68
-East          band A                     ``mat_*``                                      74
+East          band A                     ``mat_*``                                      75
 South         centre                     ``cube_out_*``                                 72
 South         east of centre             ``scan_*``, ``test_mode``, ``bist_*``          97
 ============= ========================== ============================================== =======

@@ -21,7 +21,7 @@ module arlon_cov #(
     input  logic        mat_tready,
     output logic [63:0] mat_tdata,
     output logic        mat_tlast,
-    output logic [6:0]  mat_tuser,
+    output logic [7:0]  mat_tuser,
 
     // north: cube write bus pass-through
     input  logic [63:0] cube_in_data,
@@ -190,6 +190,7 @@ module arlon_cov #(
         .ahb_hwrite           (ahb_hwrite),
         .ahb_hwdata           (ahb_hwdata),
         .ahb_hready           (ahb_hready),
+        .ahb_hreadyout        (ahb_hreadyout),
         .ahb_hrdata           (ahb_hrdata),
         .irq                  (irq),
         .enable               (ctrl_enable),
@@ -210,7 +211,6 @@ module arlon_cov #(
         .event_core_reset     (fabric_event_core_reset)
     );
 
-    assign ahb_hreadyout = 1'b1;
     assign ahb_hresp = 1'b0;
 
     // Settings and status crossing

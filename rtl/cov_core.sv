@@ -24,7 +24,7 @@ module cov_core #(
     input  logic         mat_tready,
     output logic [63:0]  mat_tdata,
     output logic         mat_tlast,
-    output logic [6:0]   mat_tuser,
+    output logic [7:0]   mat_tuser,
 
     // status
     output logic         aligned,

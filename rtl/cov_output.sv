@@ -19,7 +19,7 @@ module cov_output #(
     input  logic                    mat_tready,
     output logic [63:0]             mat_tdata,
     output logic                    mat_tlast,
-    output logic [6:0]              mat_tuser,
+    output logic [7:0]              mat_tuser,
 
     output logic                    matrix_sent,
     output logic                    frame_done,
@@ -69,7 +69,7 @@ module cov_output #(
     assign mat_tvalid = entry_valid[read_pointer];
     assign mat_tdata = read_beats[beat];
     assign mat_tlast = beat == 3'(BEATS - 1);
-    assign mat_tuser = entry_detection[read_pointer];
+    assign mat_tuser = {beat == 3'd0, entry_detection[read_pointer]};
 
     assign take = mat_tvalid & mat_tready;
     assign take_last = take & mat_tlast;

@@ -14,6 +14,7 @@ module cov_regfile #(
     input  logic        ahb_hwrite,
     input  logic [31:0] ahb_hwdata,
     input  logic        ahb_hready,
+    output logic        ahb_hreadyout,
     output logic [31:0] ahb_hrdata,
     output logic        irq,
 
@@ -54,6 +55,9 @@ module cov_regfile #(
 
     logic        transfer;
     logic        config_address;
+    logic        write_taken;
+    logic        read_taken;
+    logic        config_taken;
     logic        write_pending;
     logic        read_pending;
     logic [9:0]  address;
@@ -70,6 +74,9 @@ module cov_regfile #(
     logic [31:0] read_data;
 
     // Register the address phase
+    // The stage has no reset, so that it also takes an address phase while the registers are
+    // still in reset, such as one in the first cycle after the port's reset rises. That transfer
+    // then waits in its data phase until the registers are out of reset.
     assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
     always_comb begin
@@ -79,30 +86,24 @@ module cov_regfile #(
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_pending <= 1'b0;
-            read_pending <= 1'b0;
-            address <= '0;
-        end else begin
-            write_pending <= transfer & ahb_hwrite;
-            read_pending <= transfer & ~ahb_hwrite;
-            if (transfer) begin
-                address <= ahb_haddr[11:2];
-            end
+    always_ff @(posedge clk) begin
+        if (ahb_hready) begin
+            write_taken <= transfer & ahb_hwrite;
+            read_taken <= transfer & ~ahb_hwrite;
+            config_taken <= config_address;
+            address <= ahb_haddr[11:2];
         end
     end
+
+    // Hold the data phase while the registers are in reset
+    assign ahb_hreadyout = rst_n | ~(write_taken | read_taken);
+    assign write_pending = write_taken & rst_n;
+    assign read_pending = read_taken & rst_n;
 
     // Gate the configuration registers' clock to writes of them. Keep the gate open during
     // reset, because a simulator that models the reset by its edge would otherwise never reset
     // these registers when the reset starts low.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            config_write <= 1'b1;
-        end else begin
-            config_write <= transfer & ahb_hwrite & config_address;
-        end
-    end
+    assign config_write = ~rst_n | (write_taken & config_taken);
 
     cov_clock_gate u_config_gate (
         .clk         (clk),

@@ -72,8 +72,8 @@ reason = "byte-lane address bits and the transfer size are not decoded (every ac
 # Outputs fixed by the interface document
 [[allow]]
 what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the register slave always completes in zero wait states with an OKAY response"
+names = ["ahb_hresp"]
+reason = "the register slave answers every transfer with OKAY"
 
 # Crossings between core_clk and fabric_clk, and the asynchronous resets
 [[crossing]]
