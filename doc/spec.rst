@@ -28,6 +28,20 @@ The RTL is frozen at commit e1ea728 (L = 3, 38,749 cells, 34,250 without
 buffers and ties). From then on an RTL change needs a reason from a report,
 a review or a failing test, and the outline below stays fixed.
 
+============ =================================================================
+Commit       Change after the freeze, and its reason
+============ =================================================================
+8e8d475      The register slave holds the data phase of a transfer taken while
+             its registers are in reset, and ``mat_tuser[7]`` flags the first
+             beat of every matrix. Directed tests of the design review's R15
+             and R17 failed in every run without them.
+(next)       The BIST read word is merged by place, band by band, instead of
+             in bank order. Global-route timing showed the bank-order merge as
+             one chain of eight AND-OR stages that crossed the die between the
+             macro columns, 1.24 ns short after repair. The synthesized depth
+             from the select registers to ``bist_rdata`` halved.
+============ =================================================================
+
 Function
 --------
 

@@ -32,6 +32,10 @@ module cov_bist (
     logic        read_upper2;
     logic        read_valid1;
     logic        read_valid2;
+    logic [3:0][31:0] queue_word;
+    logic [3:0][31:0] partial_word;
+    logic [31:0] band_a_word;
+    logic [31:0] band_b_word;
     logic [31:0] read_word;
 
     // Decode the macro select
@@ -79,21 +83,19 @@ module cov_bist (
     end
 
     // Select the word
-    always_comb begin
-        read_word = '0;
-        for (int bank = 0; bank < 4; bank++) begin
-            if (read_select2[bank]) begin
-                read_word = read_word | queue_read_data[32*bank +: 32];
-            end
-            if (read_select2[4 + bank]) begin
-                if (read_upper2) begin
-                    read_word = read_word | partial_read_data[64*bank + 32 +: 32];
-                end else begin
-                    read_word = read_word | partial_read_data[64*bank +: 32];
-                end
-            end
-        end
+    // The words are merged by place, each band's west and east banks first, so that the OR tree
+    // follows the floorplan. Merged in bank order, it became one chain of gates that ran back and
+    // forth across the die.
+    for (genvar bank = 0; bank < 4; bank++) begin : gen_read_word
+        assign queue_word[bank] = read_select2[bank] ? queue_read_data[32*bank +: 32] : 32'd0;
+        assign partial_word[bank] = !read_select2[4 + bank] ? 32'd0 :
+                                    read_upper2 ? partial_read_data[64*bank + 32 +: 32] :
+                                                  partial_read_data[64*bank +: 32];
     end
+
+    assign band_a_word = (queue_word[0] | queue_word[1]) | (partial_word[0] | partial_word[1]);
+    assign band_b_word = (queue_word[2] | queue_word[3]) | (partial_word[2] | partial_word[3]);
+    assign read_word = band_a_word | band_b_word;
 
     // Hold the word until the next read
     always_ff @(posedge clk or negedge rst_n) begin
