@@ -35,7 +35,7 @@ Commit       Change after the freeze, and its reason
              its registers are in reset, and ``mat_tuser[7]`` flags the first
              beat of every matrix. Directed tests of the design review's R15
              and R17 failed in every run without them.
-(next)       The BIST read word is merged by place, band by band, instead of
+6b56eb6      The BIST read word is merged by place, band by band, instead of
              in bank order. Global-route timing showed the bank-order merge as
              one chain of eight AND-OR stages that crossed the die between the
              macro columns, 1.24 ns short after repair. The synthesized depth

@@ -86,6 +86,8 @@ power-sources: $(FINAL_DB)
 	@grep '^sources:' $(LOGS)/power_sources.log
 
 # Whole sign-off from a clean checkout, then the project's own checks on the final design
+# The own checks run even when sign-off fails, and either failure fails the target.
 signoff: views
-	signoff run -j 8 signoff/$(TOP).toml
-	$(MAKE) own-checks CHECK_STAGE=final
+	status=0; signoff run -j 8 signoff/$(TOP).toml || status=1; \
+	$(MAKE) check-floorplan own-checks CHECK_STAGE=final || status=1; \
+	exit $$status

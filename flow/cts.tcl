@@ -248,7 +248,7 @@ estimate_parasitics -placement
 # The hold margin covers the step from estimated to extracted parasitics.
 foreach pass {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
     detailed_placement
     estimate_parasitics -placement
     puts [format "cts: repair pass %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $pass \

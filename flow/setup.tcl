@@ -39,8 +39,20 @@ proc read_flow_constraints {} {
 }
 
 # Set wire parasitics for estimates
+# The platform's figures put Metal5 at 0.086 fF/um, but extraction of this block's routed nets
+# reads 0.183 fF/um there (scripts/fit_layer_rc.py on the first routed database), so the long
+# nets that global routing lifts to Metal5 looked twice as fast as they are. Each layer takes the
+# larger of the two figures, scaled like the extracted corners (12% up slow, 12% down fast).
 proc set_wire_parasitics {} {
     source $::platform/setRC.tcl
+    set capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 1.833e-4}
+    set resistance {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach layer [dict keys $capacitance] {
+            set_layer_rc -corner $corner -layer $layer -resistance [dict get $resistance $layer] \
+                -capacitance [expr {[dict get $capacitance $layer] * $scale}]
+        }
+    }
 }
 
 # Set the global routing layers and capacity for placement's trial route and the routing stage
