@@ -43,17 +43,20 @@ OP_FABRIC_RESET = 0x7
 OP_MODE = 0x8
 OP_MEASURE = 0x9
 OP_ENABLE_PULSE = 0xA
+OP_REPEAT = 0xB
 OP_NOTE = 0xC
 OP_END = 0xF
 
 # expected-output entry kinds
 EXPECT_BEAT = 0x0
 EXPECT_MARKER = 0x1
+EXPECT_REPEAT = 0x2
 
 # stream modes for OP_MODE
 MODE_MAT = 0
 MODE_SNAP = 1
 MODE_READY_FLOOR = 2
+MODE_STATUS_WATCH = 3
 MAT_ALWAYS = 0
 MAT_HOLD_UNTIL_STALL = 1
 MAT_PERIODIC = 2
@@ -389,6 +392,47 @@ class Scenario:
         self.each_engine("write", IRQ_ENABLE, irq_enable)
         self.each_engine("write", CTRL, 1)
 
+    def repeat(self, count, body):
+        """Send what body() sends count times. The stimulus and the expected matrices are written once, each
+        behind a head that gives its length and the count."""
+        stim_head = len(self.stim)
+        self.op(OP_REPEAT)
+        heads = {length: len(self.expect[length]) for length in SUBARRAY_LENGTHS}
+        for length in SUBARRAY_LENGTHS:
+            self.expect[length].append(EXPECT_REPEAT << 76)
+        body()
+        entries = self.stim[stim_head + 1:]
+        once = {length: self.expect[length][heads[length] + 1:] for length in SUBARRAY_LENGTHS}
+        if not entries or any(not beats for beats in once.values()):
+            raise ValueError(f"{self.name}: empty repeated block")
+        self.stim[stim_head] = (OP_REPEAT << 72) | (len(entries) << 32) | count
+        for length in SUBARRAY_LENGTHS:
+            self.expect[length][heads[length]] = (EXPECT_REPEAT << 76) | (len(once[length]) << 32) | count
+
+        # replay the block through the engines, which must send the same matrices each time
+        kept = self.expect
+        for _ in range(count - 1):
+            self.expect = {length: [] for length in SUBARRAY_LENGTHS}
+            for entry in entries:
+                self.replay(entry)
+            if self.expect != once:
+                raise ValueError(f"{self.name}: a repeated block sends different matrices")
+        self.expect = kept
+
+    def replay(self, entry):
+        code = entry >> 72
+        argument = (entry >> 64) & 0xFF
+        data = entry & ((1 << 64) - 1)
+        if code == OP_BEAT:
+            self.each_engine("beat", data, argument & 1, (argument >> 1) & 1)
+        elif code == OP_COUNTS:
+            self.each_engine("write", DET_COUNT, (data >> 16) & 0xFFFF)
+            self.each_engine("write", GROUP_COUNT, data & 0xFFFF)
+        elif code == OP_WRITE:
+            self.each_engine("write", argument, data & MASK32)
+        elif code not in (OP_GAP, OP_NOTE):
+            raise ValueError(f"{self.name}: operation {code} cannot be repeated")
+
     def sync(self):
         self.op(OP_SYNC)
         self.marker()
@@ -498,6 +542,10 @@ def workload():
 
     scenario.frame(128, 4, hook=lambda k: hook(k, 0))
     scenario.frame(128, 4, hook=lambda k: hook(k, 512))
+
+    # take SNAPSHOT_COUNT past bit 15
+    scenario.note("one frame sent 62 times")
+    scenario.repeat(62, lambda: scenario.frame(128, 4))
     scenario.sync()
     scenario.end()
     return scenario
@@ -782,6 +830,27 @@ def framing():
     scenario.snapshot()
     scenario.frame(12, 4)
     scenario.sync()
+    clear()
+
+    # Read STATUS without pause while frames end in errors and new frames start after a hunt. Give every
+    # frame its own counts, and move the next frame mark by one cycle each time, so that it falls at every
+    # point of the status transfer.
+    scenario.note("STATUS read back to back around frame marks")
+    plan = [(det, 1) for det in range(1, 17)] + [(det, 2) for det in range(1, 5)]
+    assert len(set(plan)) == len(plan) and (12, 4) not in plan
+    scenario.counts(*plan[0])
+    scenario.sync()
+    scenario.mode(MODE_STATUS_WATCH, 1)
+    for index, (det, group) in enumerate(plan):
+        scenario.frame(det, group)
+        if index + 1 < len(plan):
+            scenario.counts(*plan[index + 1])
+        scenario.gap(80)
+        if index + 1 < len(plan):
+            scenario.snapshot()
+            scenario.gap(120 + index)
+    scenario.sync()
+    scenario.mode(MODE_STATUS_WATCH, 0, 0, len(plan) - 1)
     clear()
     scenario.end()
     return scenario

@@ -37,11 +37,13 @@ module arlon_cov_tb;
   localparam logic [3:0] OP_MODE = 4'h8;
   localparam logic [3:0] OP_MEASURE = 4'h9;
   localparam logic [3:0] OP_ENABLE_PULSE = 4'hA;
+  localparam logic [3:0] OP_REPEAT = 4'hB;
   localparam logic [3:0] OP_NOTE = 4'hC;
   localparam logic [3:0] OP_END = 4'hF;
 
   localparam logic [3:0] EXPECT_BEAT = 4'h0;
   localparam logic [3:0] EXPECT_MARKER = 4'h1;
+  localparam logic [3:0] EXPECT_REPEAT = 4'h2;
 
   localparam int MAT_ALWAYS = 0;
   localparam int MAT_HOLD_UNTIL_STALL = 1;
@@ -250,6 +252,32 @@ module arlon_cov_tb;
     return $sformatf("first %0d last %0d det %0d data %016h", user[7], last, user[6:0], data);
   endfunction
 
+  // repeated block of the expectation list
+  int    expect_loop_start = 0;
+  int    expect_loop_end = 0;
+  int    expect_loop_left = 0;
+
+  // Enter a repeated block at its head, and go round it again at its end until the count is used up
+  function automatic void expect_enter();
+    logic [79:0] entry;
+    if (expect_loop_left > 1 && expect_index == expect_loop_end) begin
+      expect_loop_left--;
+      expect_index = expect_loop_start;
+    end
+    entry = expect_memory[expect_index];
+    if (entry[79:76] == EXPECT_REPEAT) begin
+      expect_loop_start = expect_index + 1;
+      expect_loop_end = expect_loop_start + int'(entry[63:32]);
+      expect_loop_left = int'(entry[31:0]);
+      expect_index = expect_loop_start;
+    end
+  endfunction
+
+  function automatic void expect_advance();
+    expect_index++;
+    expect_enter();
+  endfunction
+
   function automatic bit first_entry(input int index);
     return index >= 0 && expect_memory[index][79:76] == EXPECT_BEAT && expect_memory[index][71];
   endfunction
@@ -335,7 +363,7 @@ module arlon_cov_tb;
               fail($sformatf("matrix %0d beat %0d: got %s, expected %s", matrices_taken, beat_in_matrix,
                              beat_text(mat_tlast, mat_tuser, mat_tdata), beat_text(entry[72], entry[71:64], entry[63:0])));
             compared = expect_index;
-            expect_index++;
+            expect_advance();
             beats_checked++;
           end
           receiver_take(compared, mat_tuser, mat_tlast);
@@ -677,6 +705,103 @@ module arlon_cov_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS watch
+  // ---------------------------------------------------------------------------
+
+  // One status transfer brings every STATUS field, so ALIGNED and the applied counts in one read describe the same
+  // moment. The stimulus gives every frame of the watch its own counts and ends it in a framing error, so once ALIGNED
+  // has been seen low after a frame, ALIGNED high with that frame's counts means a field taken at another moment.
+  localparam int WATCH_BATCH = 16;
+
+  bit    status_watch = 1'b0;
+  int    watch_reads = 0;
+  int    watch_restarts = 0;
+  bit    watch_framed = 1'b0;
+  bit    watch_hunting = 1'b0;
+  logic [10:0] watch_counts;
+  bit    watch_ended [logic [10:0]];
+
+  function automatic void status_watch_sample(input logic [31:0] value);
+    logic [10:0] counts = value[18:8];
+    if (!status_watch)
+      return;
+    watch_reads++;
+    if (value[2] === 1'b1) begin
+      if (watch_ended.exists(counts))
+        fail($sformatf("STATUS %08h: ALIGNED with DET_APPLIED %0d and GROUP_APPLIED %0d, from a frame that has ended",
+                       value, counts[7:0], counts[10:8]));
+      if (watch_hunting)
+        watch_restarts++;
+      watch_framed = 1'b1;
+      watch_hunting = 1'b0;
+      watch_counts = counts;
+    end else if (watch_framed && !watch_hunting) begin
+      watch_ended[watch_counts] = 1'b1;
+      watch_hunting = 1'b1;
+    end
+  endfunction
+
+  task automatic status_watch_set(input bit on, input int restarts);
+    if (on) begin
+      watch_reads = 0;
+      watch_restarts = 0;
+      watch_framed = 1'b0;
+      watch_hunting = 1'b0;
+      watch_ended.delete();
+      status_watch = 1'b1;
+      return;
+    end
+    status_watch = 1'b0;
+    $display("[%0.1f ns] %s: STATUS read %0d times, ALIGNED rose %0d times after hunting", $realtime, test_name,
+             watch_reads, watch_restarts);
+    if (watch_restarts != restarts)
+      fail($sformatf("STATUS watch saw %0d frames start after hunting, expected %0d", watch_restarts, restarts));
+  endtask
+
+  // Read STATUS in back-to-back transfers while the watch is on. The loop drives the bus itself and leaves transfers[]
+  // alone, because other processes fill it before they wait for the bus. It pauses two cycles between batches, so that
+  // a process waiting for the bus takes it first.
+  initial begin
+    forever begin
+      int waits;
+      wait (status_watch);
+      ahb_acquire();
+      @(posedge fabric_step);
+      waits = 0;
+      for (int n = 0; n <= WATCH_BATCH; n++) begin
+        if (n < WATCH_BATCH) begin
+          ahb_hsel <= 1'b1;
+          ahb_htrans <= 2'b10;
+          ahb_haddr <= 12'(STATUS * 4);
+          ahb_hwrite <= 1'b0;
+          ahb_hsize <= 3'b010;
+          ahb_hready_other <= 1'b1;
+        end else begin
+          ahb_idle();
+        end
+        if (n > 0)
+          ahb_hwdata <= $urandom;
+        @(negedge fabric_clk);
+        if (n > 0 && ahb_data_phase && ahb_hready !== 1'b1) begin
+          @(posedge fabric_step);
+          n--;
+          waits++;
+          if (waits > 1000) begin
+            fail("STATUS read still waiting after 1000 cycles");
+            $finish;
+          end
+          continue;
+        end
+        if (n > 0)
+          status_watch_sample(ahb_hrdata);
+        @(posedge fabric_step);
+      end
+      ahb_release();
+      repeat (2) @(posedge fabric_step);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Snapshot stream driver
   // ---------------------------------------------------------------------------
 
@@ -774,7 +899,7 @@ module arlon_cov_tb;
     wait_counts_written();
     wait_for_marker($sformatf("at stimulus entry %0d", stimulus_index));
     wait_not_busy($sformatf("at stimulus entry %0d", stimulus_index));
-    expect_index++;
+    expect_advance();
     snapshots_at_sync = snapshots_accepted;
     matrices_at_sync = matrices_taken;
     quiet = 1'b1;
@@ -832,6 +957,12 @@ module arlon_cov_tb;
 
   string note_text = "";
 
+  // repeated block of the stimulus
+  int    repeat_start = 0;
+  int    repeat_end = 0;
+  int    repeat_left = 0;
+  int    repeat_done = 0;
+
   task automatic run_stimulus();
     logic [75:0] entry;
     logic [3:0]  code;
@@ -845,9 +976,20 @@ module arlon_cov_tb;
     $readmemh(file_name, expect_memory);
     stimulus_index = 0;
     expect_index = 0;
+    expect_loop_left = 0;
+    expect_enter();
     driver_aligned = 1'b0;
 
     forever begin
+      // go round a repeated block
+      if (repeat_left > 1 && stimulus_index == repeat_end) begin
+        repeat_left--;
+        stimulus_index = repeat_start;
+        repeat_done++;
+        if (repeat_done % 8 == 0)
+          $display("[%0.1f ns] %s: pass %0d of %0d, %0d snapshots taken", $realtime, test_name, repeat_done + 1,
+                   repeat_done + repeat_left, snapshots_accepted);
+      end
       entry = stimulus[stimulus_index];
       code = entry[75:72];
       argument = entry[71:64];
@@ -911,6 +1053,14 @@ module arlon_cov_tb;
             enable_pulse(int'(data));
           join_none
         end
+        OP_REPEAT: begin
+          repeat_start = stimulus_index;
+          repeat_end = stimulus_index + int'(data[63:32]);
+          repeat_left = int'(data[31:0]);
+          repeat_done = 0;
+          $display("[%0.1f ns] %s: next %0d stimulus entries sent %0d times", $realtime, test_name, data[63:32],
+                   repeat_left);
+        end
         OP_NOTE: begin
           for (int n = 7; n >= 0; n--)
             if (data[n * 8 +: 8] != 0)
@@ -949,6 +1099,10 @@ module arlon_cov_tb;
       floor_base = snapshots_accepted;
       floor_count = second;
       floor_active = 1'b1;
+      return;
+    end
+    if (stream == 3) begin
+      status_watch_set(kind != 0, second);
       return;
     end
     case (kind)
@@ -1036,8 +1190,8 @@ module arlon_cov_tb;
     bist_blocked = 1'b1;
     @(posedge core_step);
     while (expect_memory[expect_index][79:76] != EXPECT_MARKER)
-      expect_index++;
-    expect_index++;
+      expect_advance();
+    expect_advance();
     beat_in_matrix = 0;
     beats_accepted = 0;
     snapshots_accepted = 0;
@@ -1511,7 +1665,8 @@ module arlon_cov_tb;
       void'($urandom(seed));
     case (test_name)
       "count_change": watchdog_us = 600.0;
-      "workload", "framing": watchdog_us = 400.0;
+      "workload": watchdog_us = 6000.0;
+      "framing": watchdog_us = 400.0;
       "backpressure", "core_reset", "fabric_reset": watchdog_us = 300.0;
       default: watchdog_us = 200.0;
     endcase
