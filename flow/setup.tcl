@@ -31,11 +31,15 @@ proc read_views {} {
 # Load the functional constraints for optimization
 # Scan enable and test mode are left free so that repair also sees the shift paths into SCD.
 # Their own fanout is timed in shift mode at 25 MHz, so the flow does not time it at 140 MHz.
+# With test_mode free, each reset pin also reaches the register slave's outputs through its
+# synchronizer's bypass, and the 3 ns bound on the reset pins then made those paths unfixable.
+# They exist only with test_mode high, which the shift mode times.
 proc read_flow_constraints {} {
     read_sdc $::env(FUNC_SDC)
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {core_rst_n fabric_rst_n}] -to [all_outputs]
 }
 
 # Set wire parasitics for estimates
