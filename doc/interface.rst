@@ -53,8 +53,10 @@ while its register file is still in reset, such as one in the first cycle
 after ``fabric_rst_n`` rises, waits in its data phase with ``ahb_hreadyout``
 low until the register file has left reset, and is then served against the
 reset values, so no transfer completes while the registers are in reset and
-none is lost. With no such transfer, ``ahb_hreadyout`` is high during the
-reset. ``ahb_hready`` must be high at least once while ``fabric_rst_n`` is
+none is lost. The wait ends at most two ``fabric_clk`` cycles after
+``fabric_rst_n`` rises. With ``test_mode`` high the register file follows the
+pin without the synchronizer, so no wait occurs. With no such transfer,
+``ahb_hreadyout`` is high during the reset. ``ahb_hready`` must be high at least once while ``fabric_rst_n`` is
 low, as it is on any AHB-Lite bus whose slaves all drive ``HREADYOUT`` high in
 reset; that edge clears the stage's power-up state.
 
@@ -326,8 +328,10 @@ Bits     Name             Meaning
 [1]      ENABLED          The core's copy of CTRL.ENABLE
 [2]      ALIGNED          The ingest is aligned to frames (not hunting)
 [3]      BUSY             The queue, the array or the output buffer holds data
-[15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in
-[18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in
+[15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in,
+                          undefined while it is hunting
+[18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in,
+                          undefined while it is hunting
 [27:24]  SUBARRAY         The parameter L
 ======== ================ ==================================================
 
