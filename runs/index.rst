@@ -15,9 +15,11 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 3     5e7eadc     placement    -0.226   -0.453   -0.211   0         n/a   513,187    `channel_placement.rst`
 4     8551f15     route        -2.682   -34.1    -0.033   0         0     n/a        `first_route.rst`
 5     8551f15     sign-off     -2.617   n/a      -0.0075  0         n/a   n/a        `first_signoff.rst`
+6     2b2ecfc     global route -0.918   -14.8    +0.050   0         n/a   n/a        `wire_capacitance.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
 and the routing stage's own global route from run 4 on. DRC is the detailed
-router's marker count. Run 4 and later time with extracted parasitics and the
-built clock tree.
+router's marker count. Runs 4 and 5 time with extracted parasitics and the
+built clock tree. Run 6 is a trial on run 4's floorplan and tree, timed on
+the global routes after their repair with the fitted wire capacitance.
