@@ -40,6 +40,11 @@ Commit       Change after the freeze, and its reason
              one chain of eight AND-OR stages that crossed the die between the
              macro columns, 1.24 ns short after repair. The synthesized depth
              from the select registers to ``bist_rdata`` halved.
+(next)       The partial banks store R(2, 2) after the upper-triangle words at
+             L = 3. The global-route timing of the first clean run showed
+             MAC cells (0, 1) and (1, 2) split over both bands with nets
+             around the middle macro rows, -8.5 ns before repair, because each
+             stored its real and imaginary sums in different bands.
 ============ =================================================================
 
 Function
@@ -174,9 +179,12 @@ and a hit fails the simulation.
 Partial banks
 ~~~~~~~~~~~~~
 
-The running matrix of detection d is kept as its output image, the 64-bit
-beats of the packing in the interface document. Beat w is held in bank
-w mod 4 at address 2d + w div 4:
+The running matrix of detection d is kept as the 64-bit beats of its output
+image, in the word order of the packing in the interface document except at
+L = 3, where the last diagonal word R(2, 2) is stored after the
+upper-triangle words. That keeps the real and imaginary sums of each MAC
+cell in one beat, and so in one bank and one logic band. Beat w is held in
+bank w mod 4 at address 2d + w div 4:
 
 ======== ============================ ============================
 Bank     Address 2d                   Address 2d + 1
@@ -187,8 +195,10 @@ Bank     Address 2d                   Address 2d + 1
 3        beat 3                       beat 7 (L = 4 only)
 ======== ============================ ============================
 
-Because the store, the load and the output use one layout, the accumulators
-map onto the banks and onto the east stream without any reordering. A load
+The store and the load use one layout, so the preload register holds the
+words in the accumulators' order after the load. At L = 3 the cells (0, 0),
+(1, 1), (2, 2) and (0, 1) store in banks 0 and 1 (band A), and the cells
+(0, 2) and (1, 2) in banks 2 and 3 (band B). A load
 reads addresses 2d and 2d + 1 of the banks that hold beats in two cycles (at
 L = 3 only bank 0 has a beat at 2d + 1). The read data
 is registered at the bank pins and then copied into the preload register,

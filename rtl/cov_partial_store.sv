@@ -37,6 +37,8 @@ module cov_partial_store #(
     localparam int LOAD_CYCLE = 7;
     localparam int CAPTURE_CYCLE = LOAD_CYCLE + 2;
 
+    logic [WORDS-1:0][31:0] stored_image;
+    logic [WORDS-1:0][31:0] loaded_image;
     logic [BEATS-1:0][63:0] store_beats;
     logic [3:0]             upper_banks;
     logic                   upper_word;
@@ -48,7 +50,22 @@ module cov_partial_store #(
     logic [7:0][31:0]       preload_lower;
     logic [WORDS-9:0][31:0] preload_upper;
 
-    assign store_beats = (BEATS * 64)'(store_image);
+    // Keep the words of each MAC cell in one bank
+    // With L odd the diagonal fills an odd number of words, so each upper-triangle pair straddled
+    // two beats and its real and imaginary sums went to banks in different bands. The last
+    // diagonal word is stored last instead, which puts every pair in one beat.
+    function automatic int stored_word(int position);
+        if (L % 2 == 0 || position < L - 1) return position;
+        if (position == WORDS - 1) return L - 1;
+        return position + 1;
+    endfunction
+
+    for (genvar position = 0; position < WORDS; position++) begin : gen_order
+        assign stored_image[position] = store_image[stored_word(position)];
+        assign preload_image[stored_word(position)] = loaded_image[position];
+    end
+
+    assign store_beats = (BEATS * 64)'(stored_image);
     assign next_index = window_index + 5'd1;
 
     for (genvar bank = 0; bank < 4; bank++) begin : gen_upper
@@ -135,6 +152,6 @@ module cov_partial_store #(
         preload_upper <= (32 * (WORDS - 8))'(bank_read_data);
     end
 
-    assign preload_image = {preload_upper, preload_lower};
+    assign loaded_image = {preload_upper, preload_lower};
 
 endmodule
