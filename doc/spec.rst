@@ -40,7 +40,7 @@ Commit       Change after the freeze, and its reason
              one chain of eight AND-OR stages that crossed the die between the
              macro columns, 1.24 ns short after repair. The synthesized depth
              from the select registers to ``bist_rdata`` halved.
-(next)       The partial banks store R(2, 2) after the upper-triangle words at
+e3afa65      The partial banks store R(2, 2) after the upper-triangle words at
              L = 3. The global-route timing of the first clean run showed
              MAC cells (0, 1) and (1, 2) split over both bands with nets
              around the middle macro rows, -8.5 ns before repair, because each
