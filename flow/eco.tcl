@@ -35,10 +35,11 @@ set_global_routing_settings
 remove_fillers
 global_route -start_incremental
 # Repair setup by sizing and pin swaps only
-# Buffering needs each net's tree from the global routes, and on a routed database the resizer
-# failed to rebuild one (RSZ-0074), which stopped the whole repair. A failure still lets the
-# antenna repair and the routing below run, and the log says what was left unrepaired.
-if {$setup < 0 && [catch {repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning} message]} {
+# Buffering and buffer removal need each net's tree from the global routes. On a routed database
+# the resizer failed to rebuild one (RSZ-0074), and buffer removal crashed in the same step. A
+# failure still lets the antenna repair and the routing below run, and the log says what was
+# left unrepaired.
+if {$setup < 0 && [catch {repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
     puts "eco: setup repair stopped: $message"
 }
 if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 0.03 -setup_margin 0.0} message]} {
