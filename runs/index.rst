@@ -16,6 +16,8 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 4     8551f15     route        -2.682   -34.1    -0.033   0         0     n/a        `first_route.rst`
 5     8551f15     sign-off     -2.617   n/a      -0.0075  0         n/a   n/a        `first_signoff.rst`
 6     2b2ecfc     global route -0.918   -14.8    +0.050   0         n/a   n/a        `wire_capacitance.rst`
+7     dd3520d     sign-off     -1.316   n/a      pass     0         0     512,915    `clean_signoff.rst`
+8     7d6f83c     sign-off     -0.0589  -0.080   +0.0152  0         0     511,485    `clean_signoff.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -23,3 +25,5 @@ and the routing stage's own global route from run 4 on. DRC is the detailed
 router's marker count. Runs 4 and 5 time with extracted parasitics and the
 built clock tree. Run 6 is a trial on run 4's floorplan and tree, timed on
 the global routes after their repair with the fitted wire capacitance.
+Runs 7 and 8 are ``make signoff`` from fresh clones, and their figures are
+the sign-off command's; their area is the synthesized netlist's.
