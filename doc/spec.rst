@@ -491,7 +491,11 @@ Starting utilization            45.95%
 =============================== ===================================
 
 These figures are the output of the outline check
-(``scripts/check_outline.tcl``) on the placed database of run 3.
+(``scripts/check_outline.tcl``) on the placed database of run 3. The
+floorplan script holds the core at these dimensions. Runs 7 and 8 still
+sized it again from their own netlists and came out three sites narrower
+(1,894.08 um, 45.93% of starting utilization), within the outline check's
+bounds but not the frozen outline.
 
 =============================== ======================== ========================
 Figure                          420,000 um\ :sup:`2`     600,000 um\ :sup:`2`

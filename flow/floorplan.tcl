@@ -23,13 +23,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.46
-set aspect 1.3
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+
+# Keep the core that RTL freeze fixed
+# It was sized from the frozen netlist for 46% starting utilization at 1.3:1. Sized again from
+# each netlist, it had moved by three sites after the changes that followed the freeze.
+set core_width 1895.52
+set core_height 1459.08
 puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

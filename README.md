@@ -31,7 +31,7 @@ Figures come from run 8 unless the table says otherwise.
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants`, run 8 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off `coverage`, run 8 |
 | Cells | about 31,000 planned, 62,000 at most | 38,522 (34,012 without buffers and ties) | synthesis, run 8, 7d6f83c |
-| Starting utilization, outline | 46%, near 1.3:1 | 45.95%, 1895.52 x 1459.08 um core, 1.299:1 | run 3, 5e7eadc (outline fixed since) |
+| Starting utilization, outline | 46%, near 1.3:1 | frozen at 45.95%, 1895.52 x 1459.08 um core, 1.299:1 (run 3); run 8 45.93%, 1894.08 um wide | own outline check, runs 3 and 8 |
 | Setup at 140 MHz, slow corner | 0 ns or better | -0.059 ns (2 of 9,308 endpoints, BIST read word) | sign-off `slack`, run 8 |
 | Hold, every corner and mode | 0 ns or better | +0.015 ns | sign-off `slack`, run 8 |
 | Port skew, clock slew | sign-off clocks check | pass | run 8 |
@@ -63,7 +63,9 @@ Open, each with its figure in `signoff/pending`: setup on the BIST read word
 (the routed ECO only sizes, and buffering on the routed database fails with
 RSZ-0074), the slew and capacitance limits on long nets, and the record
 baseline (`runs/signoff.csv`), which needs a recording run of the kept
-layout. Run 8 also did not run `make signoff` in one go: it was restarted
+layout. Runs 7 and 8 sized the core again from their netlists and came out
+three sites narrower than the frozen outline; the floorplan script now holds
+the frozen core, and no run has used that script yet. Run 8 also did not run `make signoff` in one go: it was restarted
 from its routed database, as the run record explains.
 
 The block is flat, so flat timing across a hierarchy does not apply.
