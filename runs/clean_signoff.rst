@@ -56,9 +56,17 @@ routing read 0.1 ns better than the repaired global routes in both runs.
 Sign-off results of run 8
 -------------------------
 
-Every check passed except the two that ``signoff/pending`` lists, so the
-verdict is SIGNOFF OPEN. The lines of the sign-off command for the open
-items::
+Every check passed except those that ``signoff/pending`` lists, so the
+verdict line is::
+
+    SIGNOFF OPEN arlon_cov (not signed off): 28 passed; open: slack, electrical, record;
+    not applicable: frozen, rebuilt, levels
+
+DRC with the extra rules took 3,209 s and passed, as did LVS, equivalence
+(41 of 14,763 points by random cycles, in multipliers), crossings, the
+clocks check, gate-level simulation of every run on both netlists, IR drop,
+antennas and the five planted faults. The lines of the sign-off command for
+the open items::
 
     OPEN  slack
       fail setup/func/slow_1p08V_125C: -0.058871 ns (at least 0), u_bist.read_upper2$_DFF_PN0_/Q
@@ -130,6 +138,19 @@ Own checks
 ----------
 
 ``make signoff`` runs the project's checks after sign-off on the final
-design: the floorplan and pin sides, the scan shift simulation through all
-eight chains, the two fixed latencies, the outline, and the four-state reset
-simulation.
+design. In run 8 all passed::
+
+    check: ok   core 1894.08 x 1459.08 um, aspect 1.298
+    check: ok   475 pins checked for side, position and layer
+    check: ok   8 chains, lengths 547 547 547 547 547 547 546 204, 4032 of 4032 scan flops
+    SCAN SHIFT PASS
+    latency: pass-through, 72 of 72 bits through exactly two registers without reset or logic
+    latency: stage X, 225 of 225 operand registers loaded from 96 queue read registers through logic alone
+    outline: starting utilization 45.93%, core aspect 1.298:1
+    XCHECK PASS: no control output unknown in 400 core_clk cycles after reset
+
+The core is three sites narrower than the outline fixed at RTL freeze
+(1,895.52 um), because the floorplan script of these runs sized it again
+from each netlist. The outline check's bounds (46% within half a point,
+1.3:1 within 0.05) hold, but the frozen dimensions do not. The floorplan
+script now keeps the frozen core, which no run has used yet.

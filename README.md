@@ -39,7 +39,7 @@ Figures come from run 8 unless the table says otherwise.
 | Global-route overflow | 0 | 0 | run 8 |
 | Static IR drop | 3% per rail | 0.15% on VDD, 0.09% on VSS | sign-off `ir`, run 8 |
 | Antennas | none | none | sign-off `antenna`, run 8 |
-| DRC | clean | see run record | sign-off `drc`, run 8 |
+| DRC | clean | pass, main and extra rules | sign-off `drc`, run 8 |
 | LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 8 |
 | Equivalence to synthesis and RTL | proved | pass (41 multiplier points by random simulation) | sign-off `equiv`, `rtl`, run 8 |
 
