@@ -118,3 +118,21 @@ scheme = "qualified"
 from = ["held_events", "held_enabled", "held_aligned", "held_busy", "held_det_applied", "held_group_applied",
         "held_snapshot_count", "held_matrix_count", "held_frame_count", "held_drop_count"]
 reason = "status held on the core side while ack is high; the fabric side loads it only when its synchronized ack rises"
+
+# Hand-off views that neighbouring blocks and the top level read from the repository
+# make hand-off copies them from the views that make views builds.
+[[rebuilt]]
+committed = "views/arlon_cov.lef"
+built = "build/arlon_cov/views/arlon_cov.lef"
+
+[[rebuilt]]
+committed = "views/arlon_cov_slow.lib"
+built = "build/arlon_cov/views/arlon_cov_slow.lib"
+
+[[rebuilt]]
+committed = "views/arlon_cov_fast.lib"
+built = "build/arlon_cov/views/arlon_cov_fast.lib"
+
+[[rebuilt]]
+committed = "views/arlon_cov.pins"
+built = "build/arlon_cov/views/arlon_cov.pins"
