@@ -215,15 +215,24 @@ def main():
     short = []
     judged = 0
     short_from_tree = 0
+    holds = []
+    hold_worst = {}
     unjudged = set()
     for corner, pins in models.items():
         trees = {}
+        early = {}
         for name in periods:
             for timing in pins[name].find("timing") if name in pins else []:
-                if timing.attributes.get("timing_type") == "max_clock_tree_path":
-                    trees[name] = max(value for table in timing.groups for value in numbers(table, "values"))
+                kind = timing.attributes.get("timing_type")
+                values = [value for table in timing.groups for value in numbers(table, "values")]
+                if kind == "max_clock_tree_path":
+                    trees[name] = max(values)
+                elif kind == "min_clock_tree_path":
+                    early[name] = min(values)
             if name not in trees:
                 failures.append(f"{name} has no max_clock_tree_path in the {corner} model")
+            if name not in early:
+                failures.append(f"{name} has no min_clock_tree_path in the {corner} model")
         for port in sorted(set(pins) & set(ports)):
             key = "input_ns" if ports[port] == "input" else "output_ns"
             budget = binding(entries, port, key)
@@ -246,7 +255,10 @@ def main():
                             values = numbers(table, "values")
                             delays.append(interpolate(points, values, load / 1000.0) if points else max(values))
                     arcs.append(("output", clock, max(delays)))
-                elif kind not in ("hold_rising", "hold_falling", "min_clock_tree_path", "max_clock_tree_path"):
+                elif kind in ("hold_rising", "hold_falling"):
+                    values = [value for table in timing.groups for value in numbers(table, "values")]
+                    holds.append((port, corner, clock, max(values)))
+                elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                     failures.append(f"{port} has a {kind} arc from {clock}, which no budget covers")
             if budget is None:
                 continue
@@ -264,6 +276,15 @@ def main():
                     short_from_tree += 1
                 if left < budget[1]:
                     short.append((port, corner, arc, clock, value, periods[clock], left, budget[1], trees[clock], from_tree))
+
+        # Hold: the neighbour changes an input no sooner than the budget's minimum after its edge
+        for port, hold_corner, clock, value in [entry for entry in holds if entry[1] == corner]:
+            budget = binding(entries, port, "input_ns")
+            if budget is None or clock not in early or clock not in trees:
+                failures.append(f"{port}: hold arc from {clock} with no input budget or clock tree")
+                continue
+            hold_worst.setdefault(corner, []).append(
+                (value - trees[clock], port, value, trees[clock], budget[0], value - early[clock]))
 
     # Print the ports short of their budget, a bus on one row
     print(f"budgets: {judged} setup and output arcs judged at both corners")
@@ -290,6 +311,17 @@ def main():
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(f"budgets: {len(short)} arcs leave the neighbour less than its budget, "
           f"{short_from_tree} when counted from the clock tree")
+    # A hold arc asks the neighbour to hold its data that long after the edge: short where it exceeds the minimum
+    for corner, entries_of_corner in hold_worst.items():
+        over_pin = [entry for entry in entries_of_corner if entry[2] > entry[4]]
+        over_tree = [entry for entry in entries_of_corner if entry[0] > entry[4]]
+        over_early = [entry for entry in entries_of_corner if entry[5] > entry[4]]
+        worst = max(entries_of_corner)
+        print(f"budgets: {corner} hold arcs {len(entries_of_corner)}: {len(over_pin)} exceed the minimum input delay "
+              f"counted from the clock pin, {len(over_tree)} counted from the clock tree (max_clock_tree_path), "
+              f"{len(over_early)} counted from the earliest leaf (min_clock_tree_path); worst from the tree "
+              f"{worst[1]}, arc {worst[2]:.3f} ns less tree {worst[3]:.3f} ns = {worst[0]:.3f} ns, "
+              f"minimum {worst[4]:.3f} ns")
     for failure in failures:
         print(f"budgets: FAIL {failure}")
     if failures:
