@@ -6,38 +6,54 @@ corner-radar processor, delivered as one flat hard block on IHP SG13G2. It
 takes snapshots from the detection stage on its west edge, sends finished
 matrices to the angle solver on its east edge, and carries the radar-cube
 write bus from the Doppler FFT (north) to the cube memory (south). Its
-registers sit on the fabric's AHB-Lite bus at the north edge. The core is a
-rectangle near 1.3:1 with the long side east to west, and its size is set at
-RTL freeze, in the range 2.56 to 2.95 mm\ :sup:`2`.
+registers sit on the fabric's AHB-Lite bus at the north edge. The die is
+1926.24 x 1489.32 um (2.869 mm\ :sup:`2`, aspect 1.29), with the long side
+east to west.
 
 The ports and registers are specified in the interface document, and the
 internal design in the specification. These notes cover what you need to
-place, connect, time and power the block in the chip.
+place, connect, time and power the block in the chip. Figures come from
+run 13 (commit d792181), the run that signed the block off, unless a row says
+otherwise. The release notes name the release run, which built the same
+layout.
 
 Views
 -----
 
-The Makefile builds every view from the routed database into
-``build/arlon_cov/final/``:
+``make views`` builds every view from a clean checkout into
+``build/arlon_cov/views/``. The abstract, both timing models and the pin order
+are also committed in ``views/``, each headed by a line that names its
+generator. Sign-off holds the committed copies to the rebuilt ones, and
+``make hand-off`` copies them across and reads them back.
 
 ============================= ======================================== ===============================================
 View                          File                                     Content
 ============================= ======================================== ===============================================
-Layout                        ``arlon_cov.gds``                        Full layout, Metal1 to TopMetal1
-Abstract                      ``arlon_cov.lef``                        Outline, signal pins, VDD and VSS pins on
-                                                                       TopMetal1, obstructions up to TopMetal1
-Timing model, slow            ``arlon_cov_slow_1p08V_125C.lib``        Port arcs at 1.08 V, 125 C
-Timing model, fast            ``arlon_cov_fast_1p32V_m40C.lib``        Port arcs at 1.32 V, -40 C
+Layout                        ``arlon_cov.gds``                        Full layout, Metal1 to TopMetal1, with the
+                                                                       kit's cell and SRAM layouts
+Abstract (committed)          ``arlon_cov.lef``                        Outline, signal pins on Metal2 to Metal4, VDD
+                                                                       and VSS pins on TopMetal1, obstructions up to
+                                                                       TopMetal1
+Timing model, slow            ``arlon_cov_slow.lib``                   Port arcs at 1.08 V, 125 C
+(committed)
+Timing model, fast            ``arlon_cov_fast.lib``                   Port arcs at 1.32 V, -40 C (the SRAMs' fast
+(committed)                                                            view is at -55 C)
+Pin order (committed)         ``arlon_cov.pins``                       One line per pin: edge, position along the
+                                                                       edge, layer, direction and name
 Netlist                       ``arlon_cov.v``                          Scan-inserted netlist with the chains stitched
-Parasitics                    ``arlon_cov_rcmax.spef``,                Extracted at maximum and minimum RC
-                              ``arlon_cov_rcmin.spef``
-Pin order                     ``arlon_cov_pin_order.csv``              One row per pin: name, edge, layer and offset
-                                                                       along the edge
+Parasitics                    ``arlon_cov_slow.spef``,                 Extracted at the slow and the fast corner
+                              ``arlon_cov_fast.spef``
+Constraints                   ``arlon_cov_func.sdc``,                  Each mode's constraints as written out on the
+                              ``arlon_cov_shift.sdc``                  final design, with the port delays in numbers
 ============================= ======================================== ===============================================
 
-The constraints are ``constraints/func.sdc`` (mode ``func``) and
-``constraints/shift.sdc`` (mode ``shift``). TopMetal2 is left free over the
-whole block for your routing and power grid.
+Each timing model is written in a session that loads only its own corner, so
+the fast model carries fast delays only. The models are written from the
+functional constraints without the input driving cells, so no arc holds the
+delay of a driver on the clock port. The models contain the block's clock
+insertion delay in every arc, and give it separately as
+``max_clock_tree_path`` and ``min_clock_tree_path`` on each clock pin (see
+Clocks).
 
 Clocks
 ------
@@ -59,6 +75,40 @@ memory, the detection stage and the angle solver must be synchronous to it at
 the block's pins. In scan shift the chains do not cross domains, and the two
 25 MHz clocks may come from one test clock or two.
 
+``make clock-report`` measures the clock arrival at the port registers on the
+final database with extracted parasitics and the 5% derates. A port register
+is a flop whose data, scan data or scan enable input is reached from an input
+port other than a clock, or whose output reaches an output port. The arrival
+of a pin is the midpoint of its early and late arrival.
+
+============== ======== ============= ================================== ==========
+Clock          Corner   Port          Insertion delay, min / mean / max  Skew
+                        registers     (ns)                               (ns)
+============== ======== ============= ================================== ==========
+``core_clk``   slow     967 of 4138   1.646 / 1.993 / 2.139              0.493
+``core_clk``   fast     967 of 4138   0.723 / 0.855 / 0.903              0.180
+``fabric_clk`` slow     181 of 204    0.749 / 0.761 / 0.792              0.044
+``fabric_clk`` fast     181 of 204    0.321 / 0.331 / 0.341              0.020
+============== ======== ============= ================================== ==========
+
+The constraints count every port delay from the mean arrival at the
+registers, so your clock tree should reach the block's clock pins earlier
+than your own registers by about the mean insertion delay. The models'
+``max_clock_tree_path`` is close to it (``core_clk`` 1.96 ns slow and
+0.87 ns fast, ``fabric_clk`` 0.67 ns slow and 0.31 ns fast), and a tree
+builder that balances a macro by that attribute does this for you. Balanced
+that way, every arc meets its budget (see Liberty models against the budgets).
+
+The eight SRAM macros are clocked ahead of the registers. Their lead, the mean
+arrival over every flop less the arrival at the macro's clock pin, is
+0.52 to 0.71 ns at the slow corner and 0.17 to 0.31 ns at the fast corner.
+The lead is built into the clock tree. It serves the read path, because the
+macros' clock-to-output at the slow corner (5.32 ns) leaves little of the
+period for the wire to the read registers, and it meets most of the macro
+inputs' long hold times without delay cells. Because of it, no port path ends
+at a macro, and every ``bist_`` input is registered first. You need not
+account for the lead at the chip level, because no port arc reaches a macro.
+
 Resets
 ------
 
@@ -66,7 +116,8 @@ Resets
 assert either at any time, with or without its clock running, and either one
 alone while the other domain runs. The block releases each on the second edge
 of its own clock after the pin rises, so the clock must run for the release to
-take effect. No order between the two resets is required.
+take effect. No order between the two resets is required. The wire from each
+reset pin to its synchronizer is held to 3.0 ns in the functional mode.
 
 While the logic behind a port is in reset, the port accepts no transfer:
 
@@ -92,14 +143,55 @@ The pass-through has no reset, and neither reset disturbs the cube write bus.
 ``test_mode`` must be low in functional use. When it is high, each reset pin
 drives its flops directly.
 
+Pins
+----
+
+The pin order is in ``views/arlon_cov.pins``. Positions are in um from the
+die's south-west corner, along x on the north and south edges and along y on
+the east and west edges. Pins on the north and south edges alternate between
+Metal2 and Metal4 at a 1.44 um step. Pins on the east and west edges are on
+Metal3.
+
+================ ===================================== ====================== ============== ==================
+Edge             Ports, in order                       Position (um)          Layers         Neighbour
+================ ===================================== ====================== ============== ==================
+North            ``ahb_haddr``, ``ahb_hrdata``,        720.96 to 852.00       Metal2, Metal4 Fabric
+                 ``ahb_hready``, ``ahb_hreadyout``,
+                 ``ahb_hresp``, ``ahb_hsel``,
+                 ``ahb_hsize``, ``ahb_htrans``,
+                 ``ahb_hwdata``, ``ahb_hwrite``,
+                 ``irq``
+North            ``fabric_rst_n``, ``fabric_clk``,     853.44 to 860.16       Metal2, Metal4 Clock and reset
+                 ``core_rst_n``, ``core_clk``
+North            ``cube_in_data``, ``cube_in_side``    863.04 to 981.60       Metal2, Metal4 Doppler FFT
+South            ``cube_out_data``, ``cube_out_side``  863.04 to 981.60       Metal2, Metal4 Cube memory
+South            ``scan_en``, ``scan_in``,             991.20 to 1014.72      Metal2, Metal4 Test controller
+                 ``scan_out``, ``test_mode``
+South            ``bist_addr``, ``bist_en``,           1015.68 to 1123.68     Metal2, Metal4 Test controller
+                 ``bist_rdata``, ``bist_re``,
+                 ``bist_sel``, ``bist_upper``,
+                 ``bist_wdata``, ``bist_we``
+West             ``snap_tdata``, ``snap_tlast``,       904.68 to 1314.18      Metal3         Detection stage
+                 ``snap_tready``, ``snap_tuser``,
+                 ``snap_tvalid``
+East             ``mat_tdata``, ``mat_tlast``,         886.62 to 1332.24      Metal3         Angle solver
+                 ``mat_tready``, ``mat_tuser``,
+                 ``mat_tvalid``
+================ ===================================== ====================== ============== ==================
+
+The north and south pins lie within the centre column, between the two macro
+columns, and the SRAM rows block Metal1 to Metal4 along the rest of those
+edges. Place the neighbours' pins in the same order to avoid crossing wires,
+and take the cube write bus straight north and south of the block, because
+the pass-through has no spare cycle for a detour. ``cube_out_*`` lies exactly
+below ``cube_in_*``.
+
 Port budgets
 ------------
 
 The constraints give every port the budgets below, counted from the mean clock
 arrival at the block's port registers. Minimum delays are 0 ns. Every input is
-driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. The Liberty
-models include the block's clock insertion delay in their arcs, so at the
-chip level you time the block from its clock ports.
+driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 ======================= =================================================== ============== ============ ============
 Edge                    Ports                                               Clock          Input        Output
@@ -113,74 +205,117 @@ North, west of centre   ``ahb_*``, ``irq``                                  ``fa
 South, east of centre   ``scan_*`` (chains 0 to 6), ``test_mode``,          ``core_clk``   3.6          3.6
                         ``bist_*``
 South, east of centre   ``scan_in[7]``, ``scan_out[7]``                     ``fabric_clk`` 3.6          3.6
-every edge              every port, mode ``shift`` (40 ns)                  both           16.0         16.0
 ======================= =================================================== ============== ============ ============
+
+In the shift mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are
+held high, and every port of either clock has 16.0 ns outside the block for
+input and output alike, with 0 ns minimum.
 
 Setup uncertainty is 0.21 ns on ``core_clk``, 0.30 ns on ``fabric_clk`` and
 1.2 ns in shift, and hold uncertainty is 50 ps. Your side of each port must fit
 in the outside delay above at the slow corner, and must meet hold at the fast
 corner with the 0 ns minimum. The reset pins are not timed against a clock.
-The constraints bound the wire from each reset pin to its synchronizer to
-3.0 ns.
 
-Pins
-----
+Liberty models against the budgets
+----------------------------------
 
-================ ============================ ================================================= ======================
-Edge             Position                     Ports                                             Neighbour
-================ ============================ ================================================= ======================
-North            west half of centre column   ``ahb_*``, ``irq``, ``fabric_clk``,               Fabric
-                                              ``fabric_rst_n``
-North            east half of centre column   ``cube_in_*``, ``core_clk``, ``core_rst_n``       Doppler FFT
-West             north half, in band A        ``snap_*``                                        Detection stage
-East             north half, in band A        ``mat_*``                                         Angle solver
-South            centre                       ``cube_out_*``                                    Cube memory
-South            east of centre               ``scan_*``, ``test_mode``, ``bist_*``             Test controller
-================ ============================ ================================================= ======================
+``make port-budgets`` reads both models and judges every setup,
+clock-to-output and hold arc against the budget of its port in the functional
+mode. Counted from the block's clock pin, these arcs leave the neighbour less
+than its budget on run 13's models:
 
-The north and south pins lie within the centre column, between the two macro
-columns, and the SRAM rows block Metal1 to Metal4 along the rest of those
-edges. The flow writes the pin order to
-``build/arlon_cov/final/arlon_cov_pin_order.csv``. Place the neighbours' pins
-in the same order to avoid crossing wires, and take the cube write bus straight
-north and south of the block, because the pass-through has no spare cycle for
-a detour.
+================ ======= ======== ============= ========= ======== ========== ===============
+Port             Bits    Corner   Arc           Arc (ns)  Left     Budget     Left from the
+                                                          (ns)     (ns)       tree (ns)
+================ ======= ======== ============= ========= ======== ========== ===============
+``mat_tdata``    63/64   slow     clock to out  5.207     1.935    2.9        3.898
+``snap_tready``  1/1     slow     clock to out  4.069     3.073    3.2        5.036
+every timed      201     fast     hold          up to     below 0  0 minimum  0.201 or more
+input            of 225                         0.518
+================ ======= ======== ============= ========= ======== ========== ===============
+
+The reason is the same for all of them. Each arc contains the block's clock
+insertion delay, while the budget counts from the mean register arrival.
+Counted from the model's ``max_clock_tree_path``, as the last column does,
+every arc meets its budget: the outputs leave about 1.0 ns or more beyond
+their budgets, and no input needs its data held past the clock edge at its
+neighbour. Your tree must therefore balance the block's clock pins by their
+insertion delay (see Clocks). If it balanced them only to the earliest leaf
+(``min_clock_tree_path``, 0.44 ns at the fast corner on ``core_clk``), 62
+inputs at the fast corner would ask for up to 0.08 ns of hold at the
+neighbour.
+
+Twenty-five ports that have a budget have no arc in the models. Of these, 22
+are inputs that the function does not read (the byte-lane address bits,
+``ahb_hsize``, ``ahb_htrans[0]`` and the ignored snapshot bits, as the
+interface document lists), ``ahb_hresp`` is tied low, and ``scan_en`` and
+``test_mode`` are held low in the functional mode.
 
 Power
 -----
 
-The supply pins are VDD and VSS, on vertical TopMetal1 straps that run the
-full height of the block. The block's own grid uses Metal5 and TopMetal1, and
-TopMetal2 is yours. Connect the block by crossing its TopMetal1 pins with
-horizontal TopMetal2 straps, one VDD and one VSS strap every 100 um over the
-whole height of the block, with a TopVia2 array at every crossing of a strap
-and a pin of the same net. The analysis places the VDD straps at 50 um plus
-each multiple of 100 um from the die's south edge, and the VSS straps at each
-multiple of 100 um, so the two nets alternate every 50 um.
+The supply pins are VDD and VSS, 21 vertical TopMetal1 straps each, 4.0 um
+wide and running the full height of the block. Each net repeats every
+90.72 um and the two nets alternate every 45.36 um, starting with VSS centred
+at x = 49.38 um and VDD at x = 94.74 um. The block's own grid uses Metal1
+rails, Metal5 straps and TopMetal1, and TopMetal2 is yours. Connect the block
+by crossing its TopMetal1 pins with horizontal TopMetal2 straps, one VDD and
+one VSS strap every 100 um over the whole height of the block, with a
+TopVia2 array at every crossing of a strap and a pin of the same net. The
+analysis places the VDD straps at 50 um plus each multiple of 100 um from the
+die's south edge, and the VSS straps at each multiple of 100 um, so the two
+nets alternate every 50 um (15 VDD and 14 VSS straps, 315 and 294 crossings).
 
-The block's static IR drop is analysed with feed points only where those
-straps cross its TopMetal1 pins, at the 100 um pitch, and not along the whole
-of each pin. If your straps are farther apart, or miss any pin, the analysis
-no longer holds and must be run again with your pitch.
+The block's static IR drop on the sustained workload, fed only at those
+crossings, is 1.67 mV (0.139%) on VDD and 1.76 mV (0.147%) on VSS (sign-off
+``ir``, run 13). If your straps are farther apart, or miss any pin, the
+analysis no longer holds and must be run again with your pitch
+(``make power-sources`` writes the feed points).
 
-Drops at the two levels add. The block keeps its drop within 3% of the supply
-(36 mV at 1.2 V) on each rail, counted from those feed points. The drop of your
-grid from the pads to the feed points must fit into the rest of the chip
-budget. For example, a chip budget of 5% leaves 2% for your grid above the
-block.
+Drops at the two levels add, so the 3% per-rail limit (36 mV at 1.2 V) is
+shared out. The block takes 0.5% (6 mV) of it, counted from the crossings,
+and uses less than a third of that. The remaining 2.5% (30 mV) is yours, from
+the pads to the crossings over the block.
+
+Power at the sustained workload is 70.85 mW at the typical corner (1.20 V,
+25 C), from sign-off's ``power`` check on run 13. The activity comes from the
+testbench's workload run (``+test=workload``, 4.69 ms at 20 cycles per
+snapshot, ``core_clk`` at 7.142 ns and ``fabric_clk`` at 10 ns) on the final
+netlist, simulated without cell delays, so glitch power is left out. The
+SRAMs' share comes from their Liberty views, so the figure is an estimate.
+
+======================= ============
+Group                   Power (mW)
+======================= ============
+Clock network           14.66
+Sequential cells        24.56
+Combinational cells     22.04
+SRAM macros             9.59
+Leakage (in the above)  0.011
+Total                   70.85
+======================= ============
 
 Scan
 ----
 
-The block is full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 are on ``core_clk`` and chain 7 on ``fabric_clk``. The chain
-lengths are in the scan-inserted netlist. In scan shift:
+The block is full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+all non-inverting and with every one of its 4342 flops on a chain:
+
+======== ================ ===========
+Chain    Clock            Length
+======== ================ ===========
+0        ``core_clk``     592
+1 to 6   ``core_clk``     591 each
+7        ``fabric_clk``   204
+======== ================ ===========
+
+In scan shift:
 
 * ``scan_en`` is high. It selects shift on every flop and opens every clock
   gate.
 * ``test_mode`` is high, so the reset pins drive their flops directly. Hold
   ``core_rst_n`` and ``fabric_rst_n`` high during shift.
-* Both clocks run at 25 MHz.
+* Both clocks run at 25 MHz, so a full load takes 592 cycles.
 
 The two pass-through stages are on the chains, so ``cube_out_*`` carries scan
 data during shift. Keep the cube memory from writing while the chip is in test.
@@ -190,12 +325,13 @@ BIST
 ----
 
 The BIST port on the south edge reaches the macros' own BIST pins, one macro
-at a time, on ``core_clk``. Every ``bist_`` input is registered at the south
-edge and again beside the macros that it reaches. A write sampled at edge n
-is written at edge n + 2, and a read sampled at edge n shows its word on
-``bist_rdata`` from just after edge n + 5. Use it only with the block disabled and both streams
-idle, and never raise ``bist_we`` and ``bist_re`` together. The interface
-document gives the select codes and the partial-bank halves.
+at a time, on ``core_clk``. ``bist_sel`` chooses the macro (0 to 3 the queue
+banks, 4 to 7 the partial banks) and ``bist_upper`` the 32-bit half of a
+partial bank. Every ``bist_`` input is registered at the south edge and again
+beside the macros that it reaches. A write sampled at edge n is written at
+edge n + 2, and a read sampled at edge n shows its word on ``bist_rdata`` from
+just after edge n + 5. Use it only with the block disabled and both streams
+idle, and never raise ``bist_we`` and ``bist_re`` together.
 
 Pass-through
 ------------

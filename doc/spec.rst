@@ -648,10 +648,12 @@ script to meet the drop limit below.
 Static IR drop must stay within 3% of the supply on each rail, at the power of
 the workload run. The drop is analysed with feed points only where the chip's
 TopMetal2 straps cross the block's TopMetal1 pins, at the pitch that the
-integration notes state, and not along the whole of each strap. In a
-hierarchy the drop limit is divided between the levels, because their drops
-add. The block's 3% counts from those feed points, and the chip's grid must
-fit its own drop down to the feed points into the rest of the chip budget.
+integration notes state, and not along the whole of each strap. The drops
+of the block and of the chip's grid add, so the 3% is divided between them.
+The block takes 0.5% (6 mV), counted from the feed points, and the chip's grid
+has the other 2.5% from the pads down to the feed points. Sign-off holds the
+block to the whole 3%, and the integration notes compare its measured drop
+with the 0.5% share.
 
 Sizes and margins
 -----------------

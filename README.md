@@ -23,8 +23,8 @@ reason, are listed in the specification.
 
 Figures come from run 13 (`make record` from a fresh clone at commit d792181,
 [runs/closure_runs.rst](runs/closure_runs.rst)) unless the table says
-otherwise. Power and IR drop rest on the SRAMs' Liberty views, whose power
-figures are estimates.
+otherwise. Power and IR drop rest on the SRAMs' Liberty views, so they are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -38,14 +38,14 @@ figures are estimates.
 | Setup at 140 MHz, slow corner | 0 ns or better | +0.0614 ns | sign-off `slack`, run 13, d792181 |
 | Hold, every corner and mode | 0 ns or better | +0.0033 ns | sign-off `slack`, run 13, d792181 |
 | Port skew, clock slew | sign-off clocks check | pass | run 13, d792181 |
-| Clock insertion delay and skew at the port registers | measured | core_clk 1.646 to 2.139 ns (skew 0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow | `make clock-report`, run 13, d792181 |
+| Clock insertion delay and skew at the port registers | measured | core_clk 1.646 to 2.139 ns (skew 0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | `make clock-report`, run 13, d792181 |
 | Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 13, d792181 |
 | Global-route overflow | 0 | 0 | run 13, d792181 |
-| Static IR drop | 3% per rail | 0.139% on VDD, 0.147% on VSS | sign-off `ir`, run 13, d792181 |
-| Power at the sustained workload | reported | 70.85 mW at the typical corner (estimate: the SRAMs' power comes from their Liberty views) | sign-off `power`, run 13, d792181 |
+| Static IR drop | 3% per rail | 0.139% on VDD, 0.147% on VSS, within the block's 0.5% share of the chip's 3% (estimate: the currents include the SRAMs' power from their Liberty views) | sign-off `ir`, run 13, d792181 |
+| Power at the sustained workload | reported | 70.85 mW at the typical corner, 9.59 mW of it in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, run 13, d792181 |
 | Antennas | none | none | sign-off `antenna`, run 13, d792181 |
 | DRC | clean | 0 violations, 862 rules | sign-off `drc`, run 13, d792181 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 13, d792181 |
+| LVS | clean | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 13, d792181 |
 | Equivalence to synthesis and RTL | proved | pass (38 of 15,693 RTL points by random cycles, in MAC cell (0, 1)) | sign-off `equiv`, `rtl`, run 13, d792181 |
 | Planted faults | each caught | 6 of 6 | sign-off `faults`, run 13, d792181 |
 
@@ -63,17 +63,21 @@ shift simulation through all eight chains, the two fixed latencies
 outline, equivalence, crossings, the clock tree with the SRAMs clocked early,
 zero-overflow routing with no router marker and no antenna violation, setup
 and hold at every corner in both modes, the electrical limits, DRC, LVS,
-static IR drop, the record of the figures, and the hand-off views that
-`make views` writes.
+static IR drop, the record of the figures, the hand-off views that
+`make views` writes, with the abstract, both timing models and the pin order
+committed in `views/` and held to the rebuilt ones, and the
+[integration notes](doc/integration.rst).
 
 Open: the margins are thin. Setup has 0.061 ns in MAC cell (0, 1) at the slow
 corner and hold 0.003 ns at partial bank 3's data pins at the fast corner,
 and the flow's own timing reads both more pessimistically than sign-off
 (run 13's flow extraction after the ECO: -0.120 ns of setup, -0.021 ns of
 hold), because it times with `test_mode` and `scan_en` free. One control
-mutant in the partial store survives without changing any port. The hand-off
-views are not yet committed under `views/`, and no release run (`make
-release`) has been made.
+mutant in the partial store survives without changing any port. Read
+against the budgets from the clock pin, the timing models leave 64 output
+arcs and 201 fast hold arcs short, because every arc contains the block's
+clock insertion delay; counted from the tree they all meet their budgets,
+and the integration notes say how to balance the block's clock pins.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -81,8 +85,12 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 You need the machine's `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout, Python 3, ImageMagick for the layout picture, and the IHP
-SG13G2 kit under `$PDK_ROOT`.
+Icarus Verilog, KLayout, Python 3, ImageMagick for the layout picture, the IHP
+SG13G2 kit under `$PDK_ROOT`, and the OpenROAD flow scripts under
+`$FLOW_HOME` (for the kit's KLayout layer map). Set both variables before
+you run make, for example:
+
+    export PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -109,9 +117,10 @@ record. Results go to `build/arlon_cov` and the sign-off's to
 
 `make views` gathers the hand-off views in `build/arlon_cov/views` (GDS, LEF
 abstract, scan-inserted netlist, SPEF and Liberty at the slow and fast
-corners, both modes' constraints written out as numbers, pin order), and
-`make hand-off` copies the LEF, the two Liberty models and the pin order into
-`views/`. `make clock-report` gives the clocks' insertion delay and skew at
+corners, both modes' constraints written out as numbers, pin order), building
+whatever it needs first. `make hand-off` copies the LEF, the two Liberty
+models and the pin order into `views/` and reads them back; sign-off holds
+the committed copies to the rebuilt ones. `make clock-report` gives the clocks' insertion delay and skew at
 the port registers and the SRAM lead, `make port-budgets` lists the ports
 whose model arcs leave a neighbour less than its budget, and
 `make load-compare` compares the estimated and extracted load of the heavy
@@ -128,5 +137,6 @@ nets on the routed design.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks, the GDS stream and picture, the wire capacitance fit and the worst-path table |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release notes |
+| `views/` | the committed hand-off views: LEF abstract, slow and fast Liberty models, pin order |
 | `runs/` | run table, run records and pictures |
