@@ -31,9 +31,9 @@ View                          File                                     Content
 ============================= ======================================== ===============================================
 Layout                        ``arlon_cov.gds``                        Full layout, Metal1 to TopMetal1, with the
                                                                        kit's cell and SRAM layouts
-Abstract (committed)          ``arlon_cov.lef``                        Outline, signal pins on Metal2 to Metal4, VDD
-                                                                       and VSS pins on TopMetal1, obstructions up to
-                                                                       TopMetal1
+Abstract (committed)          ``arlon_cov.lef``                        Outline, signal pins on Metal2 to Metal4 with
+                                                                       their antenna areas, VDD and VSS pins on
+                                                                       TopMetal1, obstructions up to TopMetal1
 Timing model, slow            ``arlon_cov_slow.lib``                   Port arcs at 1.08 V, 125 C
 (committed)
 Timing model, fast            ``arlon_cov_fast.lib``                   Port arcs at 1.32 V, -40 C (the SRAMs' fast
@@ -46,6 +46,13 @@ Parasitics                    ``arlon_cov_slow.spef``,                 Extracted
 Constraints                   ``arlon_cov_func.sdc``,                  Each mode's constraints as written out on the
                               ``arlon_cov_shift.sdc``                  final design, with the port delays in numbers
 ============================= ======================================== ===============================================
+
+Each signal pin of the abstract gives the gate area and the diffusion area
+that its net reaches inside the block and the net's metal area on each layer
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``, ``ANTENNAPARTIALMETALAREA``), so
+your router's antenna check sees the block's side of every net that crosses
+its edge. The metal areas are taken at each layer's default width, which
+understates the clock nets' wider wires. The 22 unread inputs reach no gate.
 
 Each timing model is written in a session that loads only its own corner, so
 the fast model carries fast delays only. The models are written from the

@@ -41,6 +41,14 @@ if {[info exists ::env(HAND_OFF_DIR)]} {
     }
     puts "hand-off: $folder/$top.lef read, macro $top with [llength $lef_pins] signal pins"
 
+    # Count the signal pins that carry a gate area for the chip's antenna check
+    set gated 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm hasDefaultAntennaModel]} { incr gated }
+    }
+    if {$gated == 0} { fail "$folder/$top.lef gives no pin a gate area" }
+    puts "hand-off: $folder/$top.lef gives $gated signal pins a gate area"
+
     # Read both models
     foreach corner {slow fast} {
         read_liberty $folder/${top}_$corner.lib
