@@ -302,6 +302,38 @@ Leakage (in the above)  0.011
 Total                   70.85
 ======================= ============
 
+Fill and density
+----------------
+
+The block carries filler cells in its rows but no Activ, GatPoly or metal
+fill, and sign-off's DRC does not check density. The kit's density deck, run
+once on run 13's GDS, reads these densities over the whole block::
+
+    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+        --path=build/arlon_cov/views/arlon_cov.gds --topcell=arlon_cov \
+        --density_only --density_thr=4 --run_dir=build/density
+
+
+=========== ========= ==================
+Layer       Density   Kit's limits
+=========== ========= ==================
+Activ       31.32%    35% to 55%
+GatPoly     21.79%    15% at least
+Metal1      24.49%    35% to 60%
+Metal2      15.60%    35% to 60%
+Metal3      18.82%    35% to 60%
+Metal4      17.66%    35% to 60%
+Metal5      13.63%    35% to 60%
+TopMetal1   8.72%     25% to 70%
+TopMetal2   0.00%     25% to 70%
+=========== ========= ==================
+
+You must therefore fill the block's area with the chip, using the kit's fill
+scripts on the merged layout, and check density there. The fill adds
+coupling capacitance that the block's extraction did not include. Setup has
+0.061 ns and hold 0.003 ns of margin in the block, so time the block again
+with the chip's fill in place.
+
 Scan
 ----
 

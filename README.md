@@ -44,7 +44,7 @@ estimates.
 | Static IR drop | 3% per rail | 0.139% on VDD, 0.147% on VSS, within the block's 0.5% share of the chip's 3% (estimate: the currents include the SRAMs' power from their Liberty views) | sign-off `ir`, run 13, d792181 |
 | Power at the sustained workload | reported | 70.85 mW at the typical corner, 9.59 mW of it in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, run 13, d792181 |
 | Antennas | none | none | sign-off `antenna`, run 13, d792181 |
-| DRC | clean | 0 violations, 862 rules | sign-off `drc`, run 13, d792181 |
+| DRC | clean | 0 violations, 862 rules (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, run 13, d792181 |
 | LVS | clean | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 13, d792181 |
 | Equivalence to synthesis and RTL | proved | pass (38 of 15,693 RTL points by random cycles, in MAC cell (0, 1)) | sign-off `equiv`, `rtl`, run 13, d792181 |
 | Planted faults | each caught | 6 of 6 | sign-off `faults`, run 13, d792181 |
