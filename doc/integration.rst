@@ -156,7 +156,7 @@ Pins
 The pin order is in ``views/arlon_cov.pins``. Positions are in um from the
 die's south-west corner, along x on the north and south edges and along y on
 the east and west edges. Pins on the north and south edges alternate between
-Metal2 and Metal4 at a 1.44 um step. Pins on the east and west edges are on
+Metal2 and Metal4, mostly 1.44 um apart. Pins on the east and west edges are on
 Metal3.
 
 ================ ===================================== ====================== ============== ==================
