@@ -23,6 +23,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 11    4eaa5c9     sign-off     +0.0060  0        +0.0026  0         0     530,652    `closure_runs.rst`
 12    bf015de     sign-off     +0.0614  0        +0.0033  0         0     530,652    `closure_runs.rst`
 13    d792181     sign-off     +0.0614  0        +0.0033  0         0     530,652    `closure_runs.rst`
+14    95f9102     release      +0.0614  0        +0.0033  0         0     530,652    `release_1_0.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -35,4 +36,5 @@ the sign-off command's; their area is the synthesized netlist's. Run 9 was
 built stage by stage in a fresh clone (its routing stage once more after a
 fix) and judged by the sign-off command. Runs 10 to 13 are ``make record``
 from fresh clones; run 10 was stopped during the repair on its global
-routes, and its figures are from before that repair.
+routes, and its figures are from before that repair. Run 14 is ``make
+release`` from a fresh clone, the release run of 1.0.

@@ -10,11 +10,14 @@ core clock, a 100 MHz register clock, eight SRAM macros and about 39,000 cells.
 
 ![Routed block](runs/routed_final.png)
 
-The block is signed off. `make record` from a fresh clone at commit d792181
-(run 13, in one invocation with no restart) ends in
-`SIGNOFF PASS arlon_cov: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-and the floorplan check and every own check pass on its final design. The
-run wrote the figures in `runs/signoff.csv`, which later runs are held to.
+The block is signed off and released as 1.0 at commit 95f9102. `make release`
+from a fresh clone of that commit (run 14, in one invocation) ends in
+`SIGNOFF PASS arlon_cov: 32 passed; not applicable: frozen, levels`, with the
+floorplan check and every own check passing on its final design, and holds
+the figures to `runs/signoff.csv`. Run 13, `make record` at commit d792181,
+wrote that record and built the same layout. The
+[release notes](doc/release_notes.rst) list what the release holds and every
+check that it leaves partial.
 The RTL was frozen at commit e1ea728 (L = 3), which fixed the outline at 46%
 starting utilization; the five changes made since then, each with its
 reason, are listed in the specification.
@@ -23,7 +26,9 @@ reason, are listed in the specification.
 
 Figures come from run 13 (`make record` from a fresh clone at commit d792181,
 [runs/closure_runs.rst](runs/closure_runs.rst)) unless the table says
-otherwise. Power and IR drop rest on the SRAMs' Liberty views, so they are
+otherwise. Run 14, the release run at commit 95f9102
+([runs/release_1_0.rst](runs/release_1_0.rst)), gave the same sign-off
+figures, all but the RTL simulation's run time. Power and IR drop rest on the SRAMs' Liberty views, so they are
 estimates.
 
 | Target | Specification | Measured | Run, commit |
@@ -44,7 +49,7 @@ estimates.
 | Static IR drop | 3% per rail | 0.139% on VDD, 0.147% on VSS, within the block's 0.5% share of the chip's 3% (estimate: the currents include the SRAMs' power from their Liberty views) | sign-off `ir`, run 13, d792181 |
 | Power at the sustained workload | reported | 70.85 mW at the typical corner, 9.59 mW of it in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, run 13, d792181 |
 | Antennas | none | none | sign-off `antenna`, run 13, d792181 |
-| DRC | clean | 0 violations, 862 rules (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, run 13, d792181 |
+| DRC | clean | 0 violations, 862 rules in run 13 and 590 in run 14, whose release mode leaves out the kit's extra rules (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 13 and 14 |
 | LVS | clean | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 13, d792181 |
 | Equivalence to synthesis and RTL | proved | pass (38 of 15,693 RTL points by random cycles, in MAC cell (0, 1)) | sign-off `equiv`, `rtl`, run 13, d792181 |
 | Planted faults | each caught | 6 of 6 | sign-off `faults`, run 13, d792181 |
@@ -65,8 +70,8 @@ zero-overflow routing with no router marker and no antenna violation, setup
 and hold at every corner in both modes, the electrical limits, DRC, LVS,
 static IR drop, the record of the figures, the hand-off views that
 `make views` writes, with the abstract, both timing models and the pin order
-committed in `views/` and held to the rebuilt ones, and the
-[integration notes](doc/integration.rst).
+committed in `views/` and held to the rebuilt ones, the
+[integration notes](doc/integration.rst), and release 1.0 (run 14).
 
 Open: the margins are thin. Setup has 0.061 ns in MAC cell (0, 1) at the slow
 corner and hold 0.003 ns at partial bank 3's data pins at the fast corner,
@@ -108,7 +113,9 @@ the repeater edit, outline, four-state reset).
 `make signoff` builds everything, runs the whole sign-off, and then the
 floorplan check and the own checks even when sign-off or one of them fails;
 any failure fails the target. It takes about an hour and three quarters on
-this machine with eight threads, half an hour of it in the sign-off's DRC.
+this machine with eight threads, half an hour of it in the sign-off's DRC
+(run 13); the release run, whose DRC leaves out the kit's extra rules, took
+an hour and a half (run 14).
 `make record` is the same run with `--record`, which writes the figures to
 `runs/signoff.csv` (commit that file afterwards; CI can't record), and
 `make release` runs it with the release bars, comparing the figures with the
