@@ -43,9 +43,12 @@ density (see the integration notes, Fill and density).
 A new user's run
 ----------------
 
-From a second fresh clone of 95f9102, with an empty ``HOME``, only ``PATH``,
-``PDK_ROOT`` and ``FLOW_HOME`` in the environment and no link for the build
-folder, the README's ``make ci`` passed in 8 min 22 s and ``make views``
-built every view in 74 min. That run's netlist, abstract, both Liberty
-models and pin order equal the release run's byte for byte, and its GDS
-differs only in the date stamps of its library and cell headers.
+Fresh clones were tried as a new user would, each with an empty ``HOME``,
+only ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` in the environment and no link
+for the build folder. The README's ``make ci`` passed in 8 min 22 s at commit
+6917166 and in 6 min 38 s at 7901570 (the release notes' commit, which
+changes documents only), and ``.ci/run`` passed in 5 min 29 s at 7901570.
+``make views`` built every view at 95f9102 in 74 min. That run's netlist,
+abstract, both Liberty models and pin order equal the release run's byte for
+byte, and its GDS differs only in the date stamps of its library and cell
+headers.
