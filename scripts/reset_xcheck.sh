@@ -32,8 +32,15 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s reset_xcheck_tb \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    "$out/arlon_cov_elaborated.v" tests/reset_xcheck_tb.sv 2>&1 | grep -v "sorry: ifnone" || true
+    "$out/arlon_cov_elaborated.v" tests/reset_xcheck_tb.sv > "$out/compile.log" 2>&1 || true
+grep -v "sorry: ifnone" "$out/compile.log" || true
 test -s "$out/xcheck.vvp"
+
+# Fail on a port of the wrong width, since Icarus then leaves the missing bits unchecked
+if grep -q "expects [0-9]* bit(s), given" "$out/compile.log"; then
+    echo "XCHECK FAIL: the bench connects a port with the wrong width"
+    exit 1
+fi
 
 echo "reset_xcheck: simulating"
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"

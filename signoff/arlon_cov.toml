@@ -27,6 +27,20 @@ patch = "tests/faults/xcheck_lost_reset.patch"
 command = "scripts/reset_xcheck.sh build/fault_xcheck"
 says = "XCHECK FAIL"
 
+# The four-state reset check must catch an unknown first-beat flag
+[[fault]]
+name = "xcheck_first_beat"
+patch = "tests/faults/xcheck_first_beat.patch"
+command = "scripts/reset_xcheck.sh build/fault_xcheck"
+says = "XCHECK FAIL"
+
+# The four-state reset check must refuse a bench port of the wrong width
+[[fault]]
+name = "xcheck_port_width"
+patch = "tests/faults/xcheck_port_width.patch"
+command = "scripts/reset_xcheck.sh build/fault_xcheck"
+says = "XCHECK FAIL"
+
 # The scan shift simulation must catch a flop that loses its scan enable
 [[fault]]
 name = "scan_enable_cut"

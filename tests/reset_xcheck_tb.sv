@@ -12,7 +12,7 @@ module reset_xcheck_tb;
     logic        mat_tvalid;
     logic [63:0] mat_tdata;
     logic        mat_tlast;
-    logic [6:0]  mat_tuser;
+    logic [7:0]  mat_tuser;
     logic [63:0] cube_out_data;
     logic [7:0]  cube_out_side;
     logic        ahb_hreadyout;
@@ -73,9 +73,9 @@ module reset_xcheck_tb;
 
     task automatic check_control(input string phase);
         // Reduce with XOR, because Icarus mis-evaluates $isunknown of a concatenation
-        if ((^{snap_tready, mat_tvalid, ahb_hreadyout, ahb_hresp, irq}) === 1'bx) begin
-            $display("XCHECK FAIL %s at %0t: snap_tready=%b mat_tvalid=%b ahb_hreadyout=%b ahb_hresp=%b irq=%b",
-                     phase, $time, snap_tready, mat_tvalid, ahb_hreadyout, ahb_hresp, irq);
+        if ((^{snap_tready, mat_tvalid, mat_tuser[7], ahb_hreadyout, ahb_hresp, irq}) === 1'bx) begin
+            $display("XCHECK FAIL %s at %0t: snap_tready=%b mat_tvalid=%b mat_tuser[7]=%b ahb_hreadyout=%b ahb_hresp=%b irq=%b",
+                     phase, $time, snap_tready, mat_tvalid, mat_tuser[7], ahb_hreadyout, ahb_hresp, irq);
             failures++;
         end
         if (mat_tvalid === 1'b1 && (^{mat_tlast, mat_tuser}) === 1'bx) begin
