@@ -66,3 +66,12 @@ outline: $(CHECK_DB) $(SYNTH_NETLIST)
 own-checks: scan-sim latencies latency-repeaters outline
 	scripts/reset_xcheck.sh $(CHECKS_DIR)/xcheck
 	@echo "own-checks: PASS on the $(CHECK_STAGE) design"
+
+# Recovery analysis: cell area by class at each stage, and register enables, SRAM selects and
+# power by unit on the workload, the latter after a sign-off run in build/signoff
+.PHONY: area-stages duty
+area-stages:
+	AREA_BUILD=$(BUILD) AREA_OUT=$(BUILD)/analysis $(OPENROAD) -threads 4 scripts/area_by_stage.tcl
+
+duty:
+	python3 scripts/enable_duty.py $(BUILD)/analysis/duty --release $(dir $(BUILD))
