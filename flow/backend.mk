@@ -46,13 +46,22 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	@! grep -E $(SDC_MISMATCH) $(LOGS)/route.log
 	@grep '^route:' $(LOGS)/route.log
 
-# Timing repair on the routed design, where the extracted slack needs it
+# Timing repair on the routed design, where the extracted slack needs it, then the shift mode
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || { grep '^eco:' $(LOGS)/eco.log; exit 1; }
 	@! grep -E $(SDC_MISMATCH) $(LOGS)/eco.log
 	@grep '^eco:' $(LOGS)/eco.log
+	$(MAKE) shift-check || { rm -f $@; exit 1; }
+
+# Shift mode timing with the ECO's extracted parasitics
+.PHONY: shift-check
+shift-check:
+	SHIFT_DB=$(ECO_DB) SHIFT_SPEF_DIR=$(BUILD)/route/eco SHIFT_SDC=$(SHIFT_SDC) SHIFT_REPORT=$(BUILD)/route/shift_hold.rpt \
+		$(OPENROAD) -log $(LOGS)/shift_check.log scripts/shift_check.tcl > /dev/null || { grep '^shift:' $(LOGS)/shift_check.log; exit 1; }
+	@! grep -E $(SDC_MISMATCH) $(LOGS)/shift_check.log
+	@grep '^shift:' $(LOGS)/shift_check.log
 
 # Final database, DEF, netlists, abstract, pin order and parasitics
 finish: $(FINAL_DB)

@@ -23,6 +23,10 @@ set misses [electrical_misses]
 puts [format "eco: routed design, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $setup $hold $misses]
 if {$setup >= 0 && $hold >= 0 && $misses == 0} {
     write_db $routes/eco.odb
+    file mkdir $routes/eco
+    foreach corner {slow fast} {
+        file copy -force $routes/$corner.spef $routes/eco/$corner.spef
+    }
     puts "eco: nothing to repair, written $routes/eco.odb"
     exit
 }

@@ -5,7 +5,9 @@ yosys -import
 set top arlon_cov
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Map to the flow platform's Liberty, which sign-off and the later stages read
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_libs [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
@@ -59,7 +61,7 @@ abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -constr $abc_constr
 splitnets
 opt_clean -purge
 
-# Drive constants from tie cells, one for each use
+# Drive constants from tie cells, one for each use, which placement then shares by location
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 

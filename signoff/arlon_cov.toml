@@ -49,6 +49,14 @@ command = "scripts/scan_shift_sim.sh build/arlon_cov/final/arlon_cov.v build/fau
 says = "SCAN SHIFT FAIL"
 needs = ["build/arlon_cov/final/arlon_cov.v"]
 
+# The flow's shift-mode check must catch a hold miss in scan shift
+[[fault]]
+name = "shift_hold_uncertainty"
+patch = "tests/faults/shift_hold_uncertainty.patch"
+command = "make shift-check"
+says = "shift: FAIL"
+needs = ["build/arlon_cov/route/eco.odb", "build/arlon_cov/route/eco/slow.spef", "build/arlon_cov/route/eco/fast.spef"]
+
 # The latency check must catch a reset on the pass-through
 [[fault]]
 name = "passthrough_reset"
