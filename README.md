@@ -112,10 +112,12 @@ the repeater edit, outline, four-state reset).
 
 `make signoff` builds everything, runs the whole sign-off, and then the
 floorplan check and the own checks even when sign-off or one of them fails;
-any failure fails the target. It takes about an hour and three quarters on
-this machine with eight threads, half an hour of it in the sign-off's DRC
-(run 13); the release run, whose DRC leaves out the kit's extra rules, took
-an hour and a half (run 14).
+any failure fails the target. Its run time depends on the machine. It took
+about an hour and three quarters with eight threads on the machine of runs
+13 and 14, half an hour of it in the sign-off's DRC (run 13), and the release
+run, whose DRC leaves out the kit's extra rules, took an hour and a half
+(run 14). A fresh clone of commit c29bd22 took 2 h 43 min on another
+machine, 50 min of it in DRC.
 `make record` is the same run with `--record`, which writes the figures to
 `runs/signoff.csv` (commit that file afterwards; CI can't record), and
 `make release` runs it with the release bars, comparing the figures with the
