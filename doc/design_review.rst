@@ -244,3 +244,57 @@ forward-backward windows at L = 3 and L = 4, the bound of 671,088,640 below
 2\ :sup:`31`, the 13-bit lanes, the 288 and 512 accumulator bits, the 85 queue
 slots, the SRAM read path, stage X, the pass-through segments, the port
 budgets and the static IR drop.
+
+Release 1.1: clock gates on idle registers
+------------------------------------------
+
+Release 1.1 adds five clock gates (see Clocking in the specification). The
+change was read against the specification and the interface document before
+its first layout run, by a reviewer who had no part in it, with the same
+rules as above. One fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A two-state RTL simulation that powers up with a reset synchronizer's
+       output at 0 holds that domain in reset from time 0, so its reset never
+       has an edge. The new gates on the fabric side's status register, the
+       core side's event counters and the BIST port were closed in reset, so
+       those registers kept their power-up values. STATUS then read
+       0x03055e0c after a fabric reset instead of 0x03000000, against the
+       interface document's "counter and status registers read 0 after a
+       fabric reset". Silicon and the sign-off's own runs, which start from
+       zeros or ones, are not affected.
+     - medium
+     - Each of the three gates is also open while its domain's reset is
+       asserted, as the configuration registers' gate already was.
+     - ``scripts/gating_lockstep.sh`` with the random power-up starts 10 and
+       17 (failed before the fix, passes after), and the locked bench's
+       ``+test=registers`` with Verilator's random reset values, seed 5
+     - fixed
+
+The reviewer also worked these through and found them sound: the six-cycle
+trail behind ``bist_en`` against the deepest BIST access (a five-stage trail
+still passes the lockstep and a four-stage one fails), every new gate in scan
+shift (each passes the clock with ``scan_en`` high), the qualified crossings
+into the fabric side's status register and into the core side's holding
+register (both enables come from a listed synchronizer of their own domain),
+and glitch-free gating (every enable but the ``bist_en`` pin comes from a
+register on the same clock). ``scripts/gating_lockstep.sh`` runs the RTL of
+release 1.0 (commit 95f9102) and the current RTL side by side on the same
+constrained-random stimulus and compares every output after every edge of
+both clocks. On 1,004,312 core cycles from each of four starts it passes
+(snapshot beats under back-pressure with framing faults, every register
+written and read, 232 resets, 12,544 BIST reads with ``bist_en`` rising and
+falling around them). A copy with the trail cut to two stages fails it
+(``tests/faults/gating_short_trail.patch``). The lockstep holds ``scan_en``
+and ``test_mode`` at 0, and ``bist_en``'s new path to a gate is timed by
+sign-off but was not part of this reading.

@@ -371,7 +371,21 @@ first (see BIST).
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``cov_clock_gate`` wrapper, one
 gate per enable group: the accumulators, the preload register, the store
-register, each output buffer entry and the configuration registers.
+register, each output buffer entry, the configuration registers, each partial
+bank's read register, the BIST port, the core side's event counters and its
+holding register, and the fabric side's status register. The last five were
+added in release 1.1 for registers that load in fewer than one cycle in ten
+of the workload, and none of them changes a port's behaviour.
+
+======================== ============================================ ===============
+Gated group              Enable                                       Workload duty
+======================== ============================================ ===============
+Partial bank read data   the read issued in the cycle before          3.7% (bank 0 7.5%)
+BIST port                ``bist_en``, and six cycles after it falls   0%
+Event counters           any counted event                            5%
+Holding register         ``capture``                                  7.2%
+Status register (fabric) ``load``                                     10.0%
+======================== ============================================ ===============
 
 Resets
 ------
@@ -466,6 +480,13 @@ synthesis keeps each of them. The four
 group words are merged at the south pins and registered as ``bist_rdata``.
 Every BIST path therefore either stays beside one pair of macros or crosses
 the die once, from the pin registers out to a group or from a group back.
+
+Every BIST register is clocked only while ``bist_en`` is high and for six
+cycles after it falls, which lets the deepest access (pins to ``bist_rdata``)
+finish and every select, write and read flag return to 0. While the port is
+idle, its pin registers for the address, the half and the write word keep
+their last value instead of following the pins. No macro sees them then,
+because a group takes them only together with a select.
 
 =============== ============================== ===================================
 Edge            Write (sampled at edge n)      Read (sampled at edge n)
@@ -654,6 +675,40 @@ The block takes 0.5% (6 mV), counted from the feed points, and the chip's grid
 has the other 2.5% from the pads down to the feed points. Sign-off holds the
 block to the whole 3%, and the integration notes compare its measured drop
 with the 0.5% share.
+
+Release 1.1 targets
+-------------------
+
+Release 1.1 keeps the function, the latencies, the ports, the outline, the
+pin positions and the TopMetal1 supply pattern of release 1.0, so that its
+views drop in place of 1.0's. It recovers area and power that 1.0's
+implementation spent without need, and gives away no timing margin. The
+targets stand as goals in the sign-off configuration.
+
+======================= ================= ============== =====================================
+Figure                  Release 1.0       Release 1.1    Reason
+                        (run 13)          target
+======================= ================= ============== =====================================
+Standard-cell area      704,991 um2       648,000 um2    8% below 1.0. A third of 1.0's area
+                                          at most        came after synthesis, from repairs
+                                                         against a slower Liberty than
+                                                         sign-off's, one tie cell a pin and
+                                                         an oversized clock trunk.
+Workload power          70.85 mW          67.3 mW        5% below 1.0, with the same
+                                          at most        workload run and activity source.
+                                                         Idle registers on ungated clocks
+                                                         and the clock trunk's buffers are
+                                                         the spend.
+Setup slack             +0.0614 ns        +0.061 ns      No margin given away.
+                                          at least
+Hold slack              +0.0033 ns        +0.003 ns      No margin given away.
+                                          at least
+======================= ================= ============== =====================================
+
+Every other limit of 1.0 still holds: sign-off passes, the outline goals,
+20 cycles per snapshot, the pass-through's two cycles and the crossbar's one,
+the scan shift simulation through all chains, the four-state reset check,
+and each of the project's own checks with its planted fault.
 
 Sizes and margins
 -----------------

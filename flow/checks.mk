@@ -17,7 +17,7 @@ CHECK_NETLIST := $(CHECKS_DIR)/placed.v
 CHECK_DB := $(BUILD)/place/placed.odb
 endif
 
-.PHONY: scan-sim latencies latency-repeaters outline own-checks check-netlist
+.PHONY: scan-sim latencies latency-repeaters outline own-checks check-netlist lockstep
 
 # Write the placed netlist, stitched chains included
 $(CHECKS_DIR)/placed.v: $(BUILD)/place/placed.odb
@@ -63,9 +63,13 @@ outline: $(CHECK_DB) $(SYNTH_NETLIST)
 	@grep -q '^OUTLINE PASS' $(LOGS)/outline.log
 
 # Every own check, ending with the four-state reset simulation
-own-checks: scan-sim latencies latency-repeaters outline
+own-checks: scan-sim latencies latency-repeaters outline lockstep
 	scripts/reset_xcheck.sh $(CHECKS_DIR)/xcheck
 	@echo "own-checks: PASS on the $(CHECK_STAGE) design"
+
+# Release 1.0's RTL and the current RTL side by side on every output port (needs the git history)
+lockstep:
+	scripts/gating_lockstep.sh $(CHECKS_DIR)/lockstep
 
 # Recovery analysis: cell area by class at each stage, and register enables, SRAM selects and
 # power by unit on the workload, the latter after a sign-off run in build/signoff

@@ -217,6 +217,7 @@ module arlon_cov #(
     cov_link_fabric u_link_fabric (
         .clk                  (fabric_clk),
         .rst_n                (fabric_reset_n),
+        .test_enable          (scan_en),
         .enable               (ctrl_enable),
         .det_count            (ctrl_det_count),
         .group_count          (ctrl_group_count),
@@ -254,6 +255,7 @@ module arlon_cov #(
     cov_link_core u_link_core (
         .clk                 (core_clk),
         .rst_n               (core_reset_n),
+        .test_enable         (scan_en),
         .req                 (req),
         .ack                 (ack),
         .fabric_reset_n      (fabric_reset_n),
@@ -291,6 +293,7 @@ module arlon_cov #(
     cov_bist u_bist (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .test_enable       (scan_en),
         .bist_en           (bist_en),
         .bist_sel          (bist_sel),
         .bist_we           (bist_we),

@@ -3,6 +3,7 @@
 module cov_bist (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     // south pins
     input  logic         bist_en,
@@ -36,6 +37,29 @@ module cov_bist (
     logic [3:0]       read_valid;
     logic [3:0]       group_upper;
     logic [3:0][31:0] group_word;
+    logic [5:0]       enable_trail;
+    logic             bist_clk;
+
+    // Clock the port only while BIST is enabled and for six cycles after, so that its
+    // pipeline, at most six registers deep from the pins to bist_rdata, drains to idle.
+    // Left idle, the pin address and data registers hold instead of following the pins, which
+    // no bank sees, since the groups take them only with a select. The gate stays open in reset,
+    // as every gate on registers with a reset does here, so that a simulation that starts in
+    // reset still clocks the reset into them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_trail <= '0;
+        end else begin
+            enable_trail <= {enable_trail[4:0], bist_en};
+        end
+    end
+
+    cov_clock_gate u_bist_gate (
+        .clk         (clk),
+        .enable      (~rst_n | bist_en | (|enable_trail)),
+        .test_enable (test_enable),
+        .gated_clk   (bist_clk)
+    );
 
     // Decode the macro select
     always_comb begin
@@ -44,7 +68,7 @@ module cov_bist (
     end
 
     // Register every pin before it fans out
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_select <= '0;
             pin_write <= 1'b0;
@@ -70,7 +94,7 @@ module cov_bist (
             cov_bist_group #(
                 .WIDTH (32)
             ) u_group (
-                .clk           (clk),
+                .clk           (bist_clk),
                 .rst_n         (rst_n),
                 .select_in     (pin_select[2*group +: 2]),
                 .write_in      (pin_write),
@@ -91,7 +115,7 @@ module cov_bist (
             cov_bist_group #(
                 .WIDTH (64)
             ) u_group (
-                .clk           (clk),
+                .clk           (bist_clk),
                 .rst_n         (rst_n),
                 .select_in     (pin_select[2*group +: 2]),
                 .write_in      (pin_write),
@@ -114,7 +138,7 @@ module cov_bist (
     assign upper = group_upper[3:2];
 
     // Track the read to the cycle in which the group words hold it
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= '0;
         end else begin
@@ -123,7 +147,7 @@ module cov_bist (
     end
 
     // Merge the group words and hold the result until the next read
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_rdata <= '0;
         end else if (read_valid[3]) begin

@@ -320,6 +320,7 @@ module cov_core #(
     // Partial banks
     cov_partial_bank u_partial_bank0 (
         .clk             (clk),
+        .test_enable     (test_enable),
         .enable          (partial_enable[0]),
         .write           (partial_write),
         .address         (partial_address),
@@ -335,6 +336,7 @@ module cov_core #(
 
     cov_partial_bank u_partial_bank1 (
         .clk             (clk),
+        .test_enable     (test_enable),
         .enable          (partial_enable[1]),
         .write           (partial_write),
         .address         (partial_address),
@@ -350,6 +352,7 @@ module cov_core #(
 
     cov_partial_bank u_partial_bank2 (
         .clk             (clk),
+        .test_enable     (test_enable),
         .enable          (partial_enable[2]),
         .write           (partial_write),
         .address         (partial_address),
@@ -365,6 +368,7 @@ module cov_core #(
 
     cov_partial_bank u_partial_bank3 (
         .clk             (clk),
+        .test_enable     (test_enable),
         .enable          (partial_enable[3]),
         .write           (partial_write),
         .address         (partial_address),

@@ -3,6 +3,7 @@
 module cov_link_core (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     // handshake
     input  logic        req,
@@ -54,6 +55,8 @@ module cov_link_core (
     logic [31:0] matrix_count;
     logic [31:0] frame_count;
     logic [31:0] drop_count;
+    logic        count_clk;
+    logic        held_clk;
 
     // Synchronize req and the fabric reset
     cov_sync u_req_sync (
@@ -103,8 +106,15 @@ module cov_link_core (
         end
     end
 
-    // Count events
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Count events, clocked only in a cycle with an event or in reset
+    cov_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (~rst_n | event_snapshot | event_matrix | event_frame_done | event_drop),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             snapshot_count <= '0;
             matrix_count <= '0;
@@ -136,19 +146,24 @@ module cov_link_core (
 
     // Keep the holding register out of reset, so that a core reset never changes it while the
     // fabric side may be sampling it
-    always_ff @(posedge clk) begin
-        if (capture) begin
-            held_enabled <= enable_next;
-            held_aligned <= aligned;
-            held_busy <= busy;
-            held_det_applied <= det_applied;
-            held_group_applied <= group_applied;
-            held_snapshot_count <= snapshot_count;
-            held_matrix_count <= matrix_count;
-            held_frame_count <= frame_count;
-            held_drop_count <= drop_count;
-            held_events <= pending;
-        end
+    cov_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held_enabled <= enable_next;
+        held_aligned <= aligned;
+        held_busy <= busy;
+        held_det_applied <= det_applied;
+        held_group_applied <= group_applied;
+        held_snapshot_count <= snapshot_count;
+        held_matrix_count <= matrix_count;
+        held_frame_count <= frame_count;
+        held_drop_count <= drop_count;
+        held_events <= pending;
     end
 
 endmodule

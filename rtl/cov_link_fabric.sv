@@ -3,6 +3,7 @@
 module cov_link_fabric (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     // settings from the registers
     input  logic        enable,
@@ -51,6 +52,7 @@ module cov_link_fabric (
     logic [4:0] delivered_events;
     logic       delivered;
     logic       core_in_reset_previous;
+    logic       status_clk;
 
     // Synchronize the inverted ack, so that after a fabric reset the side waits to see ack low
     // before it raises req, and never takes a holding register left from before the reset
@@ -85,8 +87,15 @@ module cov_link_fabric (
         end
     end
 
-    // Take the status under the synchronized ack
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Take the status under the synchronized ack, on a clock gated by the load and open in reset
+    cov_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (~rst_n | load),
+        .test_enable (test_enable),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_enabled <= 1'b0;
             status_aligned <= 1'b0;
@@ -98,7 +107,7 @@ module cov_link_fabric (
             frame_count <= '0;
             drop_count <= '0;
             delivered_events <= '0;
-        end else if (load) begin
+        end else begin
             status_enabled <= held_enabled;
             status_aligned <= held_aligned;
             status_busy <= held_busy;

@@ -2,6 +2,7 @@
 
 module cov_partial_bank (
     input  logic        clk,
+    input  logic        test_enable,
 
     // functional port
     input  logic        enable,
@@ -22,6 +23,7 @@ module cov_partial_bank (
     logic [63:0] dout;
     logic [63:0] bist_mask;
     logic        read_pending;
+    logic        read_clk;
 
     assign bist_mask = bist_upper ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
 
@@ -51,10 +53,16 @@ module cov_partial_bank (
         read_pending <= (enable & ~write) | (bist_select & bist_read);
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= dout;
-        end
+    // Clock the read register only in the cycle after a read
+    cov_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= dout;
     end
 
 endmodule

@@ -141,6 +141,27 @@ from = ["held_events", "held_enabled", "held_aligned", "held_busy", "held_det_ap
         "held_snapshot_count", "held_matrix_count", "held_frame_count", "held_drop_count"]
 reason = "status held on the core side while ack is high; the fabric side loads it only when its synchronized ack rises"
 
+# Targets of release 1.1, held to release 1.0's figures (run 13, commit d792181)
+# cell area 8% below 1.0's 704,991 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 648000
+
+# workload power 5% below 1.0's 70.85 mW, same workload run and activity source
+[[goal]]
+figure = "power_mw"
+max = 67.3
+
+# no setup margin given away: 1.0 signed off at +0.0614 ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.061
+
+# no hold margin given away: 1.0 signed off at +0.0033 ns
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
 # Hand-off views that neighbouring blocks and the top level read from the repository
 # make hand-off copies them from the views that make views builds.
 [[rebuilt]]
