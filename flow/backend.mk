@@ -22,9 +22,9 @@ KIT_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MA
 $(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) $(MODELS): export FLOW_THREADS = 8
 
 $(STAMPS)/cts.sum: FORCE | $(PLACED_DB)
-	$(call stamp,$(PLACED_DB) flow/setup.tcl flow/cts.tcl $(FUNC_SDC))
+	$(call stamp,$(PLACED_DB) flow/setup.tcl flow/repair.tcl flow/cts.tcl $(FUNC_SDC))
 $(STAMPS)/route.sum: FORCE | $(CTS_DB)
-	$(call stamp,$(CTS_DB) flow/setup.tcl flow/route.tcl flow/parasitics.tcl $(FUNC_SDC))
+	$(call stamp,$(CTS_DB) flow/setup.tcl flow/repair.tcl flow/route.tcl flow/parasitics.tcl $(FUNC_SDC))
 $(STAMPS)/eco.sum: FORCE | $(ROUTED_DB)
 	$(call stamp,$(ROUTED_DB) flow/setup.tcl flow/eco.tcl flow/parasitics.tcl $(FUNC_SDC))
 $(STAMPS)/finish.sum: FORCE | $(ECO_DB)
@@ -154,6 +154,13 @@ load-compare: $(ROUTED_DB)
 	ROUTED_DB=$(ROUTED_DB) SLOW_SPEF=$(BUILD)/route/slow.spef LOAD_CSV=$(BUILD)/route/load.csv \
 		$(OPENROAD) -log $(LOGS)/load_compare.log scripts/load_compare.tcl > /dev/null
 	@grep '^load:' $(LOGS)/load_compare.log
+
+# Placement and global-route estimates against extraction on the routed design, for the repair margins
+.PHONY: slack-compare
+slack-compare: $(ROUTED_DB)
+	COMPARE_DB=$(ROUTED_DB) COMPARE_SPEF_DIR=$(BUILD)/route COMPARE_OUT=$(BUILD)/analysis/slack \
+		$(OPENROAD) -threads 4 -log $(LOGS)/slack_compare.log scripts/slack_compare.tcl > /dev/null
+	@grep '^compare:' $(LOGS)/slack_compare.log | tail -3
 
 # Feed points where the chip's TopMetal2 straps cross the block's supply pins, for [power] sources
 power-sources: $(FINAL_DB)

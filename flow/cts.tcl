@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $build/place/placed.odb
 read_flow_constraints
 set_wire_parasitics
@@ -101,10 +102,13 @@ foreach inst [$block getInsts] {
 
 # Build the trees below the band buffers, gated branches included
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so clusters hold at most 8 sinks.
-# Small leaf buffers keep the load on the last trunk stage low.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+# Small leaf buffers keep the load on the last trunk stage low. The trunk takes sg13g2_buf_8 at
+# most and the builder adds no dummy loads: in release 1.0 its 480 sg13g2_buf_16 drew 8.7 mW at
+# the workload and 336 dummy loads took 3,881 um2, and on the same placement the smaller trunk
+# left the registers' arrival spread unchanged.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
-    -distance_between_buffers 200 -repair_clock_nets
+    -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -303,10 +307,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners, and again once the repairs are legal
-# The hold margin covers the step from estimated to extracted parasitics.
+# On run 13's routed netlist the placement estimate's setup slack exceeded the extracted one by
+# 0.05 ns in the median near the limit, which the setup margin covers. Its hold error lies about 0
+# (median +0.005 ns, 5% and 95% at -0.07 and +0.19 ns), too wide for any margin here, so hold is
+# repaired to 0 and repaired again on the global routes, whose error is smaller.
 foreach pass {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+    puts "cts: repair pass $pass, [remove_buffer_chains] chained buffers removed"
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.0 -setup_margin 0.0
     detailed_placement
     estimate_parasitics -placement
     puts [format "cts: repair pass %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $pass \

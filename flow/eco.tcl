@@ -13,7 +13,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $routes/$corner.spef
 }
 
-# Keep the routed design where its extracted slack and electrical limits are met
+# Keep the routed design where its extracted slack meets the targets and the electrical limits are met
+# The targets leave about 0.02 ns of setup and 0.007 ns of hold above the release's floors
+# (0.061 and 0.003 ns) for the reroute of the ECO's own nets. The flow's extraction read run 13
+# within 1 ps of sign-off's.
+set setup_target 0.08
+set hold_target 0.01
 proc electrical_misses {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
@@ -21,7 +26,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set misses [electrical_misses]
 puts [format "eco: routed design, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $setup $hold $misses]
-if {$setup >= 0 && $hold >= 0 && $misses == 0} {
+if {$setup >= $setup_target && $hold >= $hold_target && $misses == 0} {
     write_db $routes/eco.odb
     file mkdir $routes/eco
     foreach corner {slow fast} {
@@ -55,11 +60,11 @@ if {$misses > 0} {
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"
 }
 
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0.02 -skip_gate_cloning
+if {[worst_slack -max] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
 }
-if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+if {[worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin [expr {$hold_target + 0.04}] -setup_margin $setup_target
 }
 puts [format "eco: repaired on estimates, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
 

@@ -1,6 +1,7 @@
 # Routing
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -40,17 +41,30 @@ report_slack "global route"
 
 # Repair electrical limits and then timing on the global routes
 # The routes detour around the banks, which placement's estimates can't see. Each repair is
-# legalized and its nets routed again incrementally. The slew and capacitance margins cover the
-# load that detailed routes add over the global routes' estimate. On run 9's routed design
-# (scripts/load_compare.tcl), the 847 nets above 150 fF extracted came out at 1.03 times their
-# global-route estimate in the median, 1.19 at the 90th percentile and 1.40 at most, and 30%
-# covers the largest.
+# legalized and its nets routed again incrementally. The margins come from run 13's routed
+# netlist timed on its own global routes and extracted (scripts/slack_compare.tcl):
+# - Slew and capacitance 30%. Pins above half their limit came out at up to 1.33 times their
+#   global-route estimate, which needs 25%.
+# - Setup 0. The estimate was pessimistic at 99% of the endpoints within 1 ns of their limit
+#   (median 0.41 ns), so any margin only over-repairs.
+# - Hold 0.08 ns. Flops came out at most 0.136 ns below their estimate, and SRAM data pins up to
+#   0.214 ns, from the bank branch's clock. 0.08 ns left 40 endpoints short after extraction, 38
+#   of them at SRAM pins, which the routed ECO repairs on extracted parasitics. Covering them
+#   here would move thousands of endpoints.
+# - Recovery. Cells on paths with more than 0.05 ns of setup slack on this estimate are sized
+#   down before hold is repaired.
 repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $routes/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts "route: [remove_buffer_chains] chained buffers removed"
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+set area_before [rsz::design_area]
+repair_timing -recover_power 100 -setup_margin 0.05
+puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before - [rsz::design_area]) * 1e12}]]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement

@@ -40,13 +40,15 @@ proc read_views {} {
 # from an input delay of 0 ns at the mean register arrival. The functional constraints leave hold
 # from the reset pins untimed, and run 9 missed that removal at the fast corner by 0.010 ns on the
 # first stage of the core reset synchronizer. The flow therefore asks for 0.2 ns from each reset
-# pin to any flop: the latest register arrival lies 0.10 ns after the mean, the shift mode's
-# uncertainty is 0.05 ns, the kit's removal times at the fast corner are negative, and 0.05 ns is
-# margin for extraction. The rest of the shift mode is timed by make shift-check.
+# pin to any flop's reset pin: the latest register arrival lies 0.10 ns after the mean, the shift
+# mode's uncertainty is 0.05 ns, the kit's removal times at the fast corner are negative, and
+# 0.05 ns is margin for extraction. Without the reset pins as its end, the bound also ended at the
+# bypass multiplexers, whose outputs are constant in this mode, as a hold miss of 0.15 ns that
+# sign-off does not have. The rest of the shift mode is timed by make shift-check.
 proc read_flow_constraints {} {
     read_sdc $::env(FUNC_SDC)
     unset_path_exceptions -hold -from [get_ports {core_rst_n fabric_rst_n}]
-    set_min_delay 0.2 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+    set_min_delay 0.2 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [all_registers -async_pins]
 }
 
 # Set wire parasitics for estimates
