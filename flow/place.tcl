@@ -57,19 +57,105 @@ while {[llength $front] > 0} {
 foreach inst [dict keys $members] { $group addInst $inst }
 puts "place: output buffer region holds [dict size $members] cells"
 
+# Find the logic of each MAC cell
+# A cell takes its pipeline and accumulator registers, and every register or gate whose output
+# reaches that cell's registers alone, which brings in its operand lane copies and the start
+# value multiplexers. Synthesis names the array's start flags after a port of cell (0, 0), so
+# registers are matched by their own names, not by the cell's prefix. Scan connections are not
+# made yet, so they do not join cells.
+set mac_label [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {u_mac_array\.gen_row\\?\[(\d+)\\?\]\.gen_column\\?\[(\d+)\\?\]\.gen_\w+\.u_cell\.(partial_low|partial_high|product_sum|accumulator)} \
+            [$inst getName] -> row column]} {
+        dict set mac_label $inst mac_$row$column
+    }
+}
+set mac_reach [dict create]
+proc mac_reach_of {inst} {
+    global mac_reach mac_label
+    if {[dict exists $mac_reach $inst]} { return [dict get $mac_reach $inst] }
+    dict set mac_reach $inst {}
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { lappend found none }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set other [$load getInst]
+            if {[[$other getMaster] isBlock]} {
+                lappend found none
+            } elseif {[[$other getMaster] isSequential]} {
+                lappend found [expr {[dict exists $mac_label $other] ? [dict get $mac_label $other] : "none"}]
+            } else {
+                lappend found {*}[mac_reach_of $other]
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    dict set mac_reach $inst $found
+    return $found
+}
+set mac_members [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[dict exists $mac_label $inst]} {
+        dict lappend mac_members [dict get $mac_label $inst] $inst
+        continue
+    }
+    set reach [mac_reach_of $inst]
+    if {[llength $reach] == 1 && $reach ne "none"} { dict lappend mac_members $reach $inst }
+}
+
+# Hold each MAC cell in a region of its own band during global placement
+# In run 13 the placer spread cell (0, 1) over both bands, and its nets crossed the east macro
+# column. The pair cells hold about 68,000 um2 of cells each and the diagonal cells 28,000, so
+# band A takes the three diagonal cells and cell (0, 1), and band B the other two pair cells.
+# Each region spans its band's height and ends west of the output buffer's region, except that
+# band A's regions leave the top of the centre column to the register slave and the link, whose
+# paths to the AHB pins above it missed by 0.64 ns when a MAC region covered it.
+set band_b_low [$core yMin]
+set band_b_high [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partial_master} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} continue
+    if {[$inst getOrient] eq "MX"} { set band_b_low [$box yMax] } else { set band_b_high [$box yMin] }
+}
+set mac_boxes [dict create \
+    mac_22 [list 330 700 a 0] mac_00 [list 700 1000 a 1150] mac_01 [list 1050 1400 a 0] mac_11 [list 1400 1546 a 0] \
+    mac_02 [list 700 1160 b 0] mac_12 [list 1160 1620 b 0]]
+set mac_groups {}
+dict for {cell insts} $mac_members {
+    lassign [dict get $mac_boxes $cell] west east band top
+    set low [expr {($band eq "a" ? $band_a_low : $band_b_low) + $halo}]
+    set high [expr {($band eq "a" ? $band_a_high : $band_b_high) - $halo}]
+    if {$top > 0} { set high [expr {min($high, $top * $dbu)}] }
+    set mac_region [odb::dbRegion_create $block $cell]
+    odb::dbBox_create $mac_region [expr {$west * $dbu}] $low [expr {$east * $dbu}] $high
+    set mac_group [odb::dbGroup_create $mac_region $cell]
+    foreach inst $insts { $mac_group addInst $inst }
+    lappend mac_groups $mac_group $mac_region $insts
+    puts "place: MAC cell region $cell holds [llength $insts] cells"
+}
+
 # Place globally, timing driven
 # A density above the average keeps logic at its macros and in the centre instead of spreading it over the bands.
 # Buffers from the placer's own repair are not kept, because they would join no group and be
 # pushed out of the region. repair_design buffers the nets again once the region is gone.
 set density 0.60
-global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0 -max_phi_coef 1.03
 write_db $build/place/global.odb
 
-# Drop the region, which has done its work
+# Drop the regions, which have done their work
 # check_placement in this OpenROAD fails on a design that still holds a region.
 foreach inst [dict keys $members] { $group removeInst $inst }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach {mac_group mac_region insts} $mac_groups {
+    foreach inst $insts { $mac_group removeInst $inst }
+    odb::dbGroup_destroy $mac_group
+    odb::dbRegion_destroy $mac_region
+}
 
 # Pull each macro's read registers and their enable logic to its output pins
 # The read registers take the word in the cycle of the macro's long clock-to-output, so they
@@ -118,6 +204,53 @@ puts "place: $pulled read registers and enable gates pulled to the macro output 
 # Stitch the chains by location
 stitch_scan_chains 7 1
 write_db $build/place/stitched.odb
+
+# Share tie cells between nearby loads
+# Synthesis gives every constant pin a tie cell of its own, mostly on the RESET_B pins of flops
+# without a reset, which made 11% of the cells. Loads are gathered in squares of 60 um and each
+# tie serves at most 8 of them, which is the kit's fanout limit. A tie on a port's net is left
+# alone. The new tie sits at its loads' centre, so none of its loads is more than 85 um away.
+proc share_ties {master_name fanout reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster $master_name]
+    set port [lindex [lmap mterm [$master getMTerms] { if {[$mterm getSigType] ne "SIGNAL"} continue; set mterm }] 0]
+    set squares [dict create]
+    set old 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set net [[$inst findITerm [$port getName]] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend squares [list [expr {int($x / ($reach * $dbu))}] [expr {int($y / ($reach * $dbu))}]] [list $iterm $x $y]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr old
+    }
+    set new 0
+    dict for {square loads} $squares {
+        set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set tie [odb::dbInst_create $block $master ${master_name}_shared_$new]
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${master_name}_shared_$new]
+            [$tie findITerm [$port getName]] connect $net
+            foreach load $group { [lindex $load 0] connect $net }
+            incr new
+        }
+    }
+    puts "place: $old $master_name cells replaced by $new shared ones"
+}
+share_ties sg13g2_tiehi 8 60.0
+share_ties sg13g2_tielo 8 60.0
+global_connect
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

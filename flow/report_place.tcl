@@ -149,6 +149,8 @@ proc svg_box {handle box color} {
     set h [expr {max(0.4, ([$box yMax] - [$box yMin]) / double($dbu) * $scale)}]
     puts $handle [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="%s"/>} $x $y $w $h $color]
 }
+# Draw the registers of each MAC cell in a colour of its own
+set mac_colors [dict create 00 "#e07000" 01 "#c000c0" 02 "#00a0a0" 11 "#d0b000" 12 "#8000ff" 22 "#ff4080"]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -159,6 +161,8 @@ foreach inst [$block getInsts] {
         set y [expr {$height - $edge / double($dbu) * $scale}]
         puts $handle [format {<line x1="%.1f" y1="%.1f" x2="%.1f" y2="%.1f" stroke="#c00000" stroke-width="3"/>} \
             [expr {[$box xMin] / double($dbu) * $scale}] $y [expr {[$box xMax] / double($dbu) * $scale}] $y]
+    } elseif {[regexp {u_mac_array\.gen_row\\?\[(\d+)\\?\]\.gen_column\\?\[(\d+)\\?\]\.gen_\w+\.u_cell\.(partial_low|partial_high|product_sum|accumulator)} [$inst getName] -> row column]} {
+        svg_box $handle [$inst getBBox] [dict get $mac_colors $row$column]
     } elseif {[string match sg13g2_sdf* $name]} {
         svg_box $handle [$inst getBBox] "#2050c0"
     } elseif {![string match sg13g2_fill* $name]} {
