@@ -59,6 +59,14 @@ a643142      Each BIST group loads only accesses to its own pair. Run 9's
              sign-off ``rtl`` check failed on 540 macro BIST inputs, because
              synthesis had merged the four groups' identical address, write
              word and control registers into one set beside one pair.
+44a7e00      Clock gates on the partial banks' read registers, the BIST port,
+             the core side's event counters and holding register and the
+             fabric side's status register (release 1.1). Release 1.0's
+             workload analysis (lines A2.2 and A3.2 to A3.5 of the release
+             1.1 run record) showed about 1,100 register bits loading in
+             under one cycle in ten, or never, on ungated clocks, and the
+             BIST port alone drawing 2.60 mW. Ports behave as before, which
+             a lockstep run beside release 1.0's RTL checks.
 ============ =================================================================
 
 Function
