@@ -282,8 +282,9 @@ rules as above. One fault was shown.
      - fixed
 
 The reviewer also worked these through and found them sound: the six-cycle
-trail behind ``bist_en`` against the deepest BIST access (a five-stage trail
-still passes the lockstep and a four-stage one fails), every new gate in scan
+trail against the deepest BIST access (in the reviewed version, which took
+the trail from ``bist_en``, a five-stage trail still passed the lockstep and
+a four-stage one failed), every new gate in scan
 shift (each passes the clock with ``scan_en`` high), the qualified crossings
 into the fabric side's status register and into the core side's holding
 register (both enables come from a listed synchronizer of their own domain),
@@ -296,5 +297,10 @@ both clocks. On 1,004,312 core cycles from each of four starts it passes
 written and read, 232 resets, 12,544 BIST reads with ``bist_en`` rising and
 falling around them). A copy with the trail cut to two stages fails it
 (``tests/faults/gating_short_trail.patch``). The lockstep holds ``scan_en``
-and ``test_mode`` at 0, and ``bist_en``'s new path to a gate is timed by
-sign-off but was not part of this reading.
+and ``test_mode`` at 0. The reviewer named ``bist_en``'s new path to a gate as
+unchecked, and the first layout trial showed it 0.52 ns short after the
+clock tree: the port's budget ends 3.6 ns after the registers' mean clock
+arrival, and the gate's own clock arrives 1.8 ns before that mean. The pin
+registers therefore went back to the free clock and the gate now follows
+their select, one cycle later, which the lockstep passes from all four
+starts again.

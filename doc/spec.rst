@@ -380,7 +380,7 @@ first (see BIST).
 Clock gates are ``sg13g2_slgcp_1`` behind the ``cov_clock_gate`` wrapper, one
 gate per enable group: the accumulators, the preload register, the store
 register, each output buffer entry, the configuration registers, each partial
-bank's read register, the BIST port, the core side's event counters and its
+bank's read register, the BIST groups and read merge, the core side's event counters and its
 holding register, and the fabric side's status register. The last five were
 added in release 1.1 for registers that load in fewer than one cycle in ten
 of the workload, and none of them changes a port's behaviour.
@@ -389,7 +389,8 @@ of the workload, and none of them changes a port's behaviour.
 Gated group              Enable                                       Workload duty
 ======================== ============================================ ===============
 Partial bank read data   the read issued in the cycle before          3.7% (bank 0 7.5%)
-BIST port                ``bist_en``, and six cycles after it falls   0%
+BIST groups and merge    an access in the pin registers, and six      0%
+                         cycles after
 Event counters           any counted event                            5%
 Holding register         ``capture``                                  7.2%
 Status register (fabric) ``load``                                     10.0%
@@ -489,12 +490,12 @@ group words are merged at the south pins and registered as ``bist_rdata``.
 Every BIST path therefore either stays beside one pair of macros or crosses
 the die once, from the pin registers out to a group or from a group back.
 
-Every BIST register is clocked only while ``bist_en`` is high and for six
-cycles after it falls, which lets the deepest access (pins to ``bist_rdata``)
-finish and every select, write and read flag return to 0. While the port is
-idle, its pin registers for the address, the half and the write word keep
-their last value instead of following the pins. No macro sees them then,
-because a group takes them only together with a select.
+The groups and the read merge are clocked only while an access is in the pin
+registers and for six cycles after, which lets the deepest access finish
+(five registers from the pin registers to ``bist_rdata``) and every select,
+write and read flag return to 0. The pin registers stay on the free clock,
+because ``bist_en`` would reach a clock gate near the root of the tree with
+only about a third of the cycle left after its input delay.
 
 =============== ============================== ===================================
 Edge            Write (sampled at edge n)      Read (sampled at edge n)

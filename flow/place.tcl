@@ -59,8 +59,10 @@ puts "place: output buffer region holds [dict size $members] cells"
 
 # Find the logic of each MAC cell
 # A cell takes its pipeline and accumulator registers, and every register or gate whose output
-# reaches that cell's registers alone, which brings in its operand lane copies and the start
-# value multiplexers. Synthesis names the array's start flags after a port of cell (0, 0), so
+# reaches that cell's registers and no other cell's, which brings in its operand lane copies, the
+# start value multiplexers and the whole of its adders. The adders' sum bits also feed the partial
+# store's write registers at the banks, and with those gates left out the placer split the carry
+# chain of cell (0, 1) between the region and the banks, behind a 1.5 ns wire. Synthesis names the array's start flags after a port of cell (0, 0), so
 # registers are matched by their own names, not by the cell's prefix. Scan connections are not
 # made yet, so they do not join cells.
 set mac_label [dict create]
@@ -102,8 +104,8 @@ foreach inst [$block getInsts] {
         dict lappend mac_members [dict get $mac_label $inst] $inst
         continue
     }
-    set reach [mac_reach_of $inst]
-    if {[llength $reach] == 1 && $reach ne "none"} { dict lappend mac_members $reach $inst }
+    set cells [lsearch -all -inline -not -exact [mac_reach_of $inst] none]
+    if {[llength $cells] == 1} { dict lappend mac_members [lindex $cells 0] $inst }
 }
 
 # Hold each MAC cell in a region of its own band during global placement

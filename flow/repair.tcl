@@ -4,15 +4,18 @@
 # repair_timing can leave dozens of sg13g2_buf_1 in a row on one net and then fail on that path.
 # On the clock tree stage of the first 1.1 trial, 221 such buffers made the slow corner's setup
 # -1.011 ns, and with them removed one more setup repair reached +0.024 ns. A buffer is in a chain
-# when its input net joins it to another rebuffer cell and nothing else.
+# when it is an sg13g2_buf_1 or sg13g2_buf_2 whose input net joins it to another such rebuffer cell
+# and nothing else. Larger rebuffer cells in a row are repeaters on a long wire and stay.
 proc remove_buffer_chains {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
+        if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
         set net [[$inst findITerm A] getNet]
         if {[llength [$net getITerms]] != 2} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { lappend names [$inst getName] }
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match rebuffer* [$driver getName]] &&
+                [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} { lappend names [$inst getName] }
         }
     }
     # An empty list would remove every buffer, the clock tree too

@@ -40,23 +40,23 @@ module cov_bist (
     logic [5:0]       enable_trail;
     logic             bist_clk;
 
-    // Clock the port only while BIST is enabled and for six cycles after, so that its
-    // pipeline, at most six registers deep from the pins to bist_rdata, drains to idle.
-    // Left idle, the pin address and data registers hold instead of following the pins, which
-    // no bank sees, since the groups take them only with a select. The gate stays open in reset,
-    // as every gate on registers with a reset does here, so that a simulation that starts in
-    // reset still clocks the reset into them.
+    // Clock the groups and the read merge only while an access is in the pin registers and for
+    // six cycles after, so that the pipeline behind them, five registers deep to bist_rdata,
+    // drains to idle. The pin registers stay on the free clock, because bist_en itself would reach
+    // the gate, which sits ahead of the clock tree, with a third of the cycle left. The gate stays
+    // open in reset, as every gate on registers with a reset does here, so that a simulation that
+    // starts in reset still clocks the reset into them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_trail <= '0;
         end else begin
-            enable_trail <= {enable_trail[4:0], bist_en};
+            enable_trail <= {enable_trail[4:0], |pin_select};
         end
     end
 
     cov_clock_gate u_bist_gate (
         .clk         (clk),
-        .enable      (~rst_n | bist_en | (|enable_trail)),
+        .enable      (~rst_n | (|pin_select) | (|enable_trail)),
         .test_enable (test_enable),
         .gated_clk   (bist_clk)
     );
@@ -68,7 +68,7 @@ module cov_bist (
     end
 
     // Register every pin before it fans out
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_select <= '0;
             pin_write <= 1'b0;
