@@ -67,6 +67,9 @@ a643142      Each BIST group loads only accesses to its own pair. Run 9's
              under one cycle in ten, or never, on ungated clocks, and the
              BIST port alone drawing 2.60 mW. Ports behave as before, which
              a lockstep run beside release 1.0's RTL checks.
+1fde22a      The BIST pin registers return to the free clock and the BIST
+             gate follows their select. The first layout trial of 44a7e00
+             missed setup by 0.52 ns from ``bist_en`` to that gate.
 ============ =================================================================
 
 Function
