@@ -24,6 +24,11 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 12    bf015de     sign-off     +0.0614  0        +0.0033  0         0     530,652    `closure_runs.rst`
 13    d792181     sign-off     +0.0614  0        +0.0033  0         0     530,652    `closure_runs.rst`
 14    95f9102     release      +0.0614  0        +0.0033  0         0     530,652    `release_1_0.rst`
+15    8d75862+    placement    -0.525   n/a      n/a      n/a       n/a   n/a        `recovery_1_1.rst`
+16    8d75862+    clock tree   -0.634   n/a      n/a      n/a       n/a   n/a        `recovery_1_1.rst`
+17    2bbcef3+    clock tree   -1.011   -5.558   -0.024   n/a       n/a   n/a        `recovery_1_1.rst`
+18    2bbcef3+    clock tree   -0.910   -33.8    -0.007   n/a       n/a   n/a        `recovery_1_1.rst`
+19    7d341dc+    clock tree   -0.475   -0.475   -0.002   n/a       n/a   n/a        `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -37,4 +42,7 @@ built stage by stage in a fresh clone (its routing stage once more after a
 fix) and judged by the sign-off command. Runs 10 to 13 are ``make record``
 from fresh clones; run 10 was stopped during the repair on its global
 routes, and its figures are from before that repair. Run 14 is ``make
-release`` from a fresh clone, the release run of 1.0.
+release`` from a fresh clone, the release run of 1.0. Runs 15 to 19 are trials of release 1.1 from a working
+tree with changes on top of the commit named (marked +), judged with the
+flow's estimates after placement or after the clock tree, with sign-off's
+Liberty; their area is left out, since the record gives it by stage.

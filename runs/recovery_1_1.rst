@@ -150,3 +150,126 @@ Flow platform (revision 0.1.3)  Sign-off's   Functional    +0.0614   +0.0033
   the kit's revision 0.1.4, whose cells are slower. The extraction and the
   free case analysis of ``scan_en`` and ``test_mode`` change nothing on the
   worst paths.
+
+Changes
+-------
+
+Each change answers a line of the analysis above.
+
+=============================== ====== ==================================================
+Change                          Answers What it gained where it was judged
+=============================== ====== ==================================================
+Flow reads the flow platform's  A4.1   The flow's timing of run 13's final layout equals
+standard-cell Liberty, as                sign-off's (+0.0614 ns setup, +0.0033 ns hold,
+sign-off does, in synthesis,           against -0.1204 and -0.0206 before).
+repair and the timing models
+Repair in the functional mode   A4.1   Run 13 reads the same with the case analysis held
+only, with ``make shift-check``        or free. The shift check on run 13's ECO database
+on the ECO's database                  reads 0.0033 ns hold, as sign-off's shift mode.
+Shared tie cells, at most 8     A1.1   4,490 ties became 759 to 785 in the trials,
+loads each within 60 um                27,000 um\ :sup:`2` less.
+squares
+A region per MAC cell in its    A1.2   No MAC cell's registers span a macro row. Placement
+own band, with the whole of            setup -0.023 ns in run 19 against -0.670 ns for
+its adders                             run 13's placement under the same Liberty.
+Clock trunk of ``sg13g2_buf_8`` A1.4,  On one placement the tree fell from 34,820 to
+at most, no dummy loads         A2.1   25,999 um\ :sup:`2` (549 to 279 ``sg13g2_buf_16``)
+                                       with the registers' arrival spread unchanged
+                                       (-0.220 to +0.153 ns slow).
+Margins from measurement,       A1.2,  See below.
+recovery on slack, chained      A1.3
+buffers removed
+Five clock gates in the RTL     A2.2,  Synthesis maps about 521,000 um\ :sup:`2` instead
+                                A3.2   of 530,672 (the enable multiplexers go).
+                                to
+                                A3.5
+=============================== ====== ==================================================
+
+The SRAM selects (A3.6) and the MAC array's pipeline (A3.1) stay as they are.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+``make slack-compare`` (``scripts/slack_compare.tcl``) times run 13's routed
+netlist with each parasitic source the flow repairs on, and with its
+extraction, in one session with the current Liberty and constraints. The
+figures are estimate minus extraction, over the endpoints within 0.5 ns of
+their limit after extraction:
+
+============================ ============ ========== ========== ==========
+Source                       Check        Median     95%        Worst
+============================ ============ ========== ========== ==========
+Placement estimate           setup        +0.051     +0.695     +1.207
+Global routes (its guides)   setup        -0.412     -0.033     +0.001
+Placement estimate           hold         +0.005     +0.193     +0.461
+Global routes (its guides)   hold         +0.012     +0.134     +0.562
+============================ ============ ========== ========== ==========
+
+Loads on nets above 50 fF came out at up to 1.37 times the global routes'
+estimate (1.33 on pins above half their limit). The largest optimistic hold
+errors on the global routes are at SRAM data pins (up to 0.214 ns), where the
+estimate makes the launch clock 0.26 ns slower and the bank branch only
+0.15 ns slower. From these:
+
+* Clock tree stage: setup margin 0.05 ns (the median), hold 0, since its
+  error spans both signs and hold is repaired again on global routes.
+* Global-route stage: setup margin 0 (the estimate is pessimistic at 99% of
+  the endpoints), recovery of cells on paths with more than 0.05 ns, hold
+  0.08 ns, slew and capacitance 30%. With 0.08 ns, run 13 left 40 endpoints
+  short after extraction, 38 at SRAM pins, which the routed ECO repairs on
+  extracted parasitics.
+* Routed ECO: repairs below 0.08 ns setup and 0.01 ns hold, above the
+  release's floors.
+
+Both repair stages also remove chains of small ``rebuffer`` cells
+(``sg13g2_buf_1`` and ``sg13g2_buf_2``) that ``repair_timing`` strings on one
+net. In run 17's clock tree stage 221 of them made setup -1.011 ns; without
+them one more setup repair reached +0.024 ns.
+
+Trials
+------
+
+Each trial ran the flow from a working tree with changes on top of the commit
+named, which later commits took in, and was judged at placement or after the
+clock tree, with the placement estimate
+of the flow, which now reads sign-off's Liberty. Setup is the slow corner's.
+
+===== ============= ========================================= ========== ==========
+Run   On commit     What it tried                             Placement  After tree
+===== ============= ========================================= ========== ==========
+15    8d75862       MAC regions for all six cells (a) or the  -0.525 (a) n/a
+                    three pair cells only (b), tie sharing,   -0.401 (b)
+                    sign-off's Liberty
+16    8d75862       Run 15 (a) with the 1.0 clock trunk (c)   -0.525     -0.621 (c)
+                    or ``sg13g2_buf_8`` and no dummy loads    -0.525     -0.634 (d)
+                    (d)
+17    2bbcef3       The first gated RTL with every flow       -0.034     -1.011
+                    change of runs 15 and 16
+18    2bbcef3       The gates of 44a7e00, open in reset, and  -1.528     -0.910
+                    the flow of e9813ca and cd39c71
+19    7d341dc       Whole adders in the MAC regions, chains   -0.023     -0.475 (e)
+                    of small buffers only (e) or no chain                -0.461 (f)
+                    removal (f), as 1fde22a commits
+===== ============= ========================================= ========== ==========
+
+Run 15 (b) left diagonal cell (2, 2) free, and its registers spread from
+y = 272 to 1168 um, across the middle macro row; with all six regions every
+cell stays in its band (MAC registers of run 13 for comparison: cell (0, 1)
+from y = 420 to 1036 um). The first placement of (a) stopped on RePlAce's
+divergence check (GPL-0307), which a maximum phi coefficient of 1.03 cured;
+an earlier version of (a) also put the array's start flags in cell (0, 0)'s
+region, because synthesis names them after that cell's port, and its
+placement read -1.48 ns. Run 16 cut the clock tree from 34,820 to
+25,999 um\ :sup:`2` with the registers' arrival spread unchanged (-0.220 to
++0.153 ns against -0.222 to +0.154 ns), and both trees failed by 0.62 ns at
+``ahb_hrdata``: the regions had pushed the register slave from below its
+pins (x = 730 to 990 um in run 13) to x = 50 to 350 um. Band A's regions now
+leave the top of the centre column free. Run 17's tree stage ended at
+-1.011 ns on a path through 40 ``sg13g2_buf_1`` in a row. Run 18 changed only
+three gate enables of the RTL, and its placement cut the carry chain of MAC
+cell (0, 1) at the region's edge, because the adder's top bits also feed the
+partial store's write registers and were left out of the region
+(``sg13g2_o21ai_1`` driving 0.13 pF, 1.48 ns). Run 19 (e) and (f) differed
+only in chain removal and ended within 14 ps of each other; both missed at
+the new path from ``bist_en`` to the BIST clock gate (-0.52 ns), which
+commit 1fde22a removes.
