@@ -44,7 +44,7 @@ $(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST)
 $(STAMPS)/pdn.sum: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$(FLOORPLAN_DB) flow/setup.tcl flow/pdn.tcl)
 $(STAMPS)/place.sum: FORCE | $(PDN_DB)
-	$(call stamp,$(PDN_DB) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC))
+	$(call stamp,$(PDN_DB) flow/setup.tcl flow/repair.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC))
 $(STAMPS)/place-report.sum: FORCE | $(PLACED_DB)
 	$(call stamp,$(PLACED_DB) flow/setup.tcl flow/report_place.tcl $(FUNC_SDC))
 

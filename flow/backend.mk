@@ -26,7 +26,7 @@ $(STAMPS)/cts.sum: FORCE | $(PLACED_DB)
 $(STAMPS)/route.sum: FORCE | $(CTS_DB)
 	$(call stamp,$(CTS_DB) flow/setup.tcl flow/repair.tcl flow/route.tcl flow/parasitics.tcl $(FUNC_SDC))
 $(STAMPS)/eco.sum: FORCE | $(ROUTED_DB)
-	$(call stamp,$(ROUTED_DB) flow/setup.tcl flow/eco.tcl flow/parasitics.tcl $(FUNC_SDC))
+	$(call stamp,$(ROUTED_DB) flow/setup.tcl flow/repair.tcl flow/eco.tcl flow/parasitics.tcl $(FUNC_SDC))
 $(STAMPS)/finish.sum: FORCE | $(ECO_DB)
 	$(call stamp,$(ECO_DB) flow/setup.tcl flow/finish.tcl flow/parasitics.tcl $(FUNC_SDC))
 

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $build/route/routed.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -20,7 +21,8 @@ foreach corner {slow fast} {
 set setup_target 0.08
 set hold_target 0.01
 proc electrical_misses {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    with_test_inputs_free { set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] }
+    return $misses
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -56,7 +58,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $routes/$corner.spef
 }
 if {$misses > 0} {
-    repair_design
+    with_test_inputs_free { repair_design }
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"
 }
 
@@ -73,7 +75,7 @@ puts [format "eco: repaired on estimates, setup WNS %.3f ns, hold WNS %.3f ns" [
 # left one net over the slew limit, 460 um from band A to band B over the east macro column. A
 # strong buffer beside the driver then takes the whole wire.
 proc limit_violators {} {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 4}
+    with_test_inputs_free { with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 4} }
     set pins {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/repair.tcl
 read_db $build/floorplan/pdn.odb
 read_flow_constraints
 set_wire_parasitics
@@ -256,8 +257,10 @@ global_connect
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design
+with_test_inputs_free {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+    repair_design
+}
 
 # Size up the weak buffer trees that repair_design leaves on the lane fanout
 repair_timing -setup -setup_margin 0.05

@@ -22,3 +22,13 @@ proc remove_buffer_chains {} {
     if {[llength $names] > 0} { remove_buffers {*}$names }
     return [llength $names]
 }
+
+# Run electrical repairs with scan_en and test_mode free
+# Sign-off holds them at 0 in the functional mode and at 1 in shift, and judges slew, capacitance
+# and fanout in both. Held at a constant, their nets look idle to buffer_ports and repair_design,
+# which in a trial left scan_en's 4,363 pins on one net without a buffer.
+proc with_test_inputs_free {body} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    uplevel 1 $body
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

@@ -53,7 +53,7 @@ report_slack "global route"
 #   here would move thousands of endpoints.
 # - Recovery. Cells on paths with more than 0.05 ns of setup slack on this estimate are sized
 #   down before hold is repaired.
-repair_design -slew_margin 30 -cap_margin 30
+with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $routes/congestion_repair_design.rpt
