@@ -309,14 +309,15 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners, and again once the repairs are legal
 # On run 13's routed netlist the placement estimate's setup slack exceeded the extracted one by
 # 0.05 ns in the median near the limit, which the setup margin covers. Its hold error lies about 0
-# (median +0.005 ns, 5% and 95% at -0.07 and +0.19 ns), too wide for any margin here, so hold is
-# repaired to 0 and repaired again on the global routes, whose error is smaller.
+# (median +0.005 ns, 5% and 95% at -0.07 and +0.19 ns). Hold is repaired here with 0.08 ns all
+# the same, because a hold buffer costs less here than on global routes: run 13 took 624 cells
+# here and 78 more there, and run 21, which repaired to 0 here, took 158 and then 1,132.
 foreach pass {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     puts "cts: repair pass $pass, [remove_buffer_chains] chained buffers removed"
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.0 -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
     detailed_placement
     estimate_parasitics -placement
     puts [format "cts: repair pass %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $pass \

@@ -65,6 +65,15 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 set area_before [rsz::design_area]
 repair_timing -recover_power 100 -setup_margin 0.05
 puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before - [rsz::design_area]) * 1e12}]]
+
+# Repair what the recovery broke
+# The recovery judges setup paths only. In run 21 it sized the reset tree's buffers and a BIST
+# select tree down to sg13g2_buf_1 with slews up to 2.4 ns, which left recovery checks 0.77 ns
+# short and a macro's BIST mask pins 1.52 ns short.
+with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
