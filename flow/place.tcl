@@ -213,6 +213,8 @@ write_db $build/place/stitched.odb
 # without a reset, which made 11% of the cells. Loads are gathered in squares of 60 um and each
 # tie serves at most 8 of them, which is the kit's fanout limit. A tie on a port's net is left
 # alone. The new tie sits at its loads' centre, so none of its loads is more than 85 um away.
+# Its net takes a name of its own, since a net named like an instance made the extracted SPEF's
+# name map ambiguous.
 proc share_ties {master_name fanout reach} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -243,7 +245,7 @@ proc share_ties {master_name fanout reach} {
             set tie [odb::dbInst_create $block $master ${master_name}_shared_$new]
             $tie setLocation $x $y
             $tie setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${master_name}_shared_$new]
+            set net [odb::dbNet_create $block ${master_name}_shared_net_$new]
             [$tie findITerm [$port getName]] connect $net
             foreach load $group { [lindex $load 0] connect $net }
             incr new
