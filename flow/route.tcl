@@ -63,13 +63,16 @@ puts "route: [remove_buffer_chains] chained buffers removed"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 set area_before [rsz::design_area]
+set_dont_use {sg13g2_dlygate*}
 repair_timing -recover_power 100 -setup_margin 0.05
+unset_dont_use {sg13g2_dlygate*}
 puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before - [rsz::design_area]) * 1e12}]]
 
 # Repair what the recovery broke
 # The recovery judges setup paths only. In run 21 it sized the reset tree's buffers and a BIST
 # select tree down to sg13g2_buf_1 with slews up to 2.4 ns, which left recovery checks 0.77 ns
-# short and a macro's BIST mask pins 1.52 ns short.
+# short and a macro's BIST mask pins 1.52 ns short. Delay cells are kept from it, because in run
+# 22 it swapped repeaters for sg13g2_dlygate4sd3_1 of 1.5 ns each on a crossbar path.
 with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
