@@ -29,6 +29,10 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 17    2bbcef3+    clock tree   -1.011   -5.558   -0.024   n/a       n/a   n/a        `recovery_1_1.rst`
 18    2bbcef3+    clock tree   -0.910   -33.8    -0.007   n/a       n/a   n/a        `recovery_1_1.rst`
 19    7d341dc+    clock tree   -0.475   -0.475   -0.002   n/a       n/a   n/a        `recovery_1_1.rst`
+20    1fde22a     clock tree   +0.045   0        -0.004   n/a       n/a   n/a        `recovery_1_1.rst`
+21    39df777     global route -1.939   -302.5   +0.065   0         n/a   n/a        `recovery_1_1.rst`
+22    a4e553f     route        -0.340   -6.80    +0.009   0         0     n/a        `recovery_1_1.rst`
+23    a4e553f+    global route -0.625   -22.7    +0.001   0         n/a   n/a        `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -42,7 +46,9 @@ built stage by stage in a fresh clone (its routing stage once more after a
 fix) and judged by the sign-off command. Runs 10 to 13 are ``make record``
 from fresh clones; run 10 was stopped during the repair on its global
 routes, and its figures are from before that repair. Run 14 is ``make
-release`` from a fresh clone, the release run of 1.0. Runs 15 to 19 are trials of release 1.1 from a working
-tree with changes on top of the commit named (marked +), judged with the
-flow's estimates after placement or after the clock tree, with sign-off's
-Liberty; their area is left out, since the record gives it by stage.
+release`` from a fresh clone, the release run of 1.0. Runs 15 to 23 are trials of release 1.1, from a working
+tree with changes on top of the commit named where it is marked +, judged
+with the flow's estimates after placement, after the clock tree or on the
+global routes after their repair, and run 22 with the flow's extraction of
+its routed design, all with sign-off's Liberty. Their area is left out here,
+since the record gives it by stage.

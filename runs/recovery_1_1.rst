@@ -226,6 +226,15 @@ Both repair stages also remove chains of small ``rebuffer`` cells
 net. In run 17's clock tree stage 221 of them made setup -1.011 ns; without
 them one more setup repair reached +0.024 ns.
 
+Recovery. The global-route stage first sized cells down with
+``repair_timing -recover_power`` on paths with more than 0.05 ns of setup
+slack on that estimate (run 21). It took back 12,804 um\ :sup:`2`, but it
+judges setup paths only: it left the reset tree and a BIST select tree on
+``sg13g2_buf_1`` with slews up to 2.4 ns, recovery checks 0.77 ns short and a
+macro's BIST mask pins 1.52 ns short. ``repair_design`` and one more setup
+repair now follow it, and in run 22 the recovery kept 7,239 of the
+12,701 um\ :sup:`2` that it took.
+
 Trials
 ------
 
@@ -250,7 +259,51 @@ Run   On commit     What it tried                             Placement  After t
 19    7d341dc       Whole adders in the MAC regions, chains   -0.023     -0.475 (e)
                     of small buffers only (e) or no chain                -0.461 (f)
                     removal (f), as 1fde22a commits
+20    1fde22a       BIST pin registers on the free clock      -0.197     +0.045
+21    39df777       Electrical repair with the test inputs    -0.197     +0.061
+                    free; recovery on global routes
+22    a4e553f       Hold 0.08 ns after the tree; repair       -0.197     +0.058
+                    after the recovery
+23    a4e553f+      Run 22 with hold 0 on global routes       -0.197     +0.058
 ===== ============= ========================================= ========== ==========
+
+Runs 20 to 23 went on to the global routes:
+
+===== =============================== ============= ============ ==========
+Run   Global routes, before repair    After repair  Hold cells   Cell area
+      (setup, hold)                   (setup, hold) (tree, GR)   after GR
+===== =============================== ============= ============ ==========
+20    stopped after 30 min in the     n/a           157, n/a     n/a
+      antenna check of ``scan_en``
+21    -8.333, -0.282                  -1.939, 0.065 158, 1,290   658,732
+22    -7.832, -0.220                  -0.625, 0.080 356, 1,211   664,722
+23    -7.832, -0.220                  -0.625, 0.001 356, 1,108   663,040
+===== =============================== ============= ============ ==========
+
+Run 20 held ``scan_en`` at 0 while it repaired slew and fanout, so its 4,363
+pins stayed on one net: sign-off's shift mode would have failed it, and the
+antenna check on the global routes did not finish in half an hour. Commit
+39df777 repairs with both test inputs free. Run 21's recovery broke the
+paths that it does not judge (see Recovery above). Run 22 extracted its
+routed design at -0.340 ns setup and +0.009 ns hold; its worst path ran
+through two ``sg13g2_dlygate4sd3_1`` that the recovery had put in place of
+repeaters, which commit 2ace26a prevents. Its ECO repaired to +0.087 ns on
+its estimates and extracted at -0.142 ns setup and +0.029 ns hold (slow and
+fast corner), with no router marker and no antenna violation, and
+``make shift-check`` passed on it (hold +0.0288 ns at the fast corner).
+
+The global routes read setup 7.8 ns short before repair, on nets from the
+partial store's window index to the queue read address, whose gates drive
+0.3 pF each on the global routes; repair takes them to -0.625 ns. Hold is the
+larger cost. Before repair, 163 output ports (``cube_out_data`` and others)
+read up to 0.33 ns short of hold on the global routes, and most of the
+1,108 to 1,290 hold cells go there; run 13 read +0.023 ns of hold at the
+same point and ended with 839 hold cells. Run 23, with no hold margin on
+the global routes, saved only 103 of them. The step from the global routes'
+estimate to extraction for output ports has not been measured, and the
+clock arrival of the registers that drive those ports against the mean
+arrival has not been read.
+
 
 Run 15 (b) left diagonal cell (2, 2) free, and its registers spread from
 y = 272 to 1168 um, across the middle macro row; with all six regions every

@@ -84,6 +84,26 @@ arcs and 201 fast hold arcs short, because every arc contains the block's
 clock insertion delay; counted from the tree they all meet their budgets,
 and the integration notes say how to balance the block's clock pins.
 
+Release 1.1, the recovery of area and power at the same frequency, outline,
+pins and function, is under way and not released; 1.0 stays the release.
+Its targets (cell area at most 648,000 um2, workload power at most 67.3 mW,
+setup at least +0.061 ns and hold at least +0.003 ns) stand in the
+specification and as goals in `signoff/arlon_cov.toml`, so a `make signoff`
+of the current commit checks them. Done for 1.1 (runs 15 to 23,
+[runs/recovery_1_1.rst](runs/recovery_1_1.rst)): the analysis of 1.0's area by stage and its power by
+unit, register enable and SRAM select; the flow now reads sign-off's
+Liberty and its functional constraints, which made its timing of run 13
+equal sign-off's (+0.0614 ns, +0.0033 ns, against -0.120 and -0.021 ns
+before), with `make shift-check` for the shift mode; shared tie cells
+(4,490 to about 770); a placement region for each MAC cell in its own band;
+a clock trunk without `sg13g2_buf_16` and without dummy loads; repair
+margins from measured estimate against extraction; and five RTL clock gates,
+reviewed, with a lockstep test against 1.0's RTL. Open: the best full trial
+(run 22) ends its global-route repair at 664,722 um2 of cells, 16,700 over
+the area target, most of it in hold cells that its output ports need on the
+global routes, and its routed design extracted at -0.340 ns before the ECO.
+No run of 1.1 has been signed off, so its power is not measured yet.
+
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running
