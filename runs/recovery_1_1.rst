@@ -326,3 +326,40 @@ partial store's write registers and were left out of the region
 only in chain removal and ended within 14 ps of each other; both missed at
 the new path from ``bist_en`` to the BIST clock gate (-0.52 ns), which
 commit 1fde22a removes.
+
+Sign-off checks on run 22
+-------------------------
+
+Run 22's final design was judged by ``signoff run --only
+power,slack,electrical,clocks,goals``, which is not a whole sign-off:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.1421 ns (at least 0), u_bist.gen_group[2].gen_partial.u_group.read_upper2$_DFF_PN0_/Q to u_bist.gen_group[2].gen_partial.u_group.word[24]$_DFF_PN0_/D
+    fail fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_0_u_link_fabric.status_clk/X 32 (at most 8), clkbuf_1_0_0_u_link_core.count_clk/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C: 222.48 ps (at most 150), u_bist.gen_group[2].gen_partial.u_group.read_select1[0]$_DFF_PN0_/CLK; 9 of 4348 pins over
+    error run: yosys exited with 1: .../layout/final.v:170518: ERROR: Failed to detect width for identifier \sg13g2_tiehi_shared_600!
+
+Hold passed (+0.0288 ns). Each failure has a cause that the next run must
+remove:
+
+* The power check could not read the netlist, because each shared tie's net
+  bore its instance's name. Commit 7d95aa4 names them apart. Power has
+  therefore not been measured for any 1.1 layout.
+* The tree builder left the new gated clocks of the link with one buffer
+  driving 32 and 16 clock pins, over the kit's fanout limit of 8.
+* The BIST gate drives the four BIST groups, which sit beside their macro
+  pairs at the four corners of the core, so its clock net spans the die:
+  9 of its clock pins see 222 ps of slew, and a path inside group 2 misses
+  setup by 0.142 ns. A gate for each group, beside it, would keep each
+  gated net local.
+* On the global routes the output ports' hold is read against the
+  reference pin that ``at_mean_arrival`` chose when the constraints were
+  read on placement estimates. On run 22's global routes that pin's
+  arrival at the fast corner is 1.542 ns, against a mean register arrival
+  of 1.209 ns (1.182 and 1.225 ns on placement estimates), so every output
+  port reads about 0.33 ns of hold that extraction does not show, and the
+  repair buys hold cells for them. Reading the constraints again after each
+  change of parasitics, as sign-off reads them after its extraction, should
+  take those cells and most of the gap to the area target away. This has
+  not been tried.

@@ -100,9 +100,15 @@ a clock trunk without `sg13g2_buf_16` and without dummy loads; repair
 margins from measured estimate against extraction; and five RTL clock gates,
 reviewed, with a lockstep test against 1.0's RTL. Open: the best full trial
 (run 22) ends its global-route repair at 664,722 um2 of cells, 16,700 over
-the area target, most of it in hold cells that its output ports need on the
-global routes, and its routed design extracted at -0.340 ns before the ECO.
-No run of 1.1 has been signed off, so its power is not measured yet.
+the area target, most of it in hold cells bought for output ports whose hold
+the global routes read about 0.33 ns short against a stale reference pin.
+After its ECO it extracted at -0.142 ns setup and +0.029 ns hold, and the
+sign-off checks run on it failed setup in a BIST group, the fanout of two
+gated clock nets and the slew of the BIST gate's die-wide clock net; its
+power could not be measured, because the netlist gave each shared tie's net
+its instance's name (now fixed). No run of 1.1 has been signed off, so
+power, area and timing against the 1.1 targets are not yet known, and
+release 1.0 stays the release.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
