@@ -110,6 +110,33 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
     -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Split the clock nets that the builder left over the fanout limit
+# In run 22 two small gated trees kept one buffer for 32 and 16 clock pins. Each group of at most
+# 8 loads, in order along x, gets an sg13g2_buf_8 at its centre.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+        set buffer [clock_buffer clock_split_$split $leaf_master $x $y]
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect [[$buffer findITerm X] getNet]
+        }
+        [$buffer findITerm A] connect $net
+        incr split
+    }
+}
+puts "cts: $split buffers split clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 

@@ -37,6 +37,13 @@ proc report_slack {stage} {
     }
 }
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes' parasitics
+# at_mean_arrival picks the reference pin of every port budget when the constraints are read. The
+# pin chosen on placement estimates arrived 0.33 ns after the mean on run 22's global routes at
+# the fast corner, and every output port then read that much hold short.
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_slack "global route"
 
 # Repair electrical limits and then timing on the global routes
