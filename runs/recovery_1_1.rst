@@ -235,6 +235,36 @@ macro's BIST mask pins 1.52 ns short. ``repair_design`` and one more setup
 repair now follow it, and in run 22 the recovery kept 7,239 of the
 12,701 um\ :sup:`2` that it took.
 
+MAC array placement
+~~~~~~~~~~~~~~~~~~~
+
+The placement pictures colour each MAC cell's pipeline and accumulator
+registers; other scan flops are blue, other cells green. Run 13's placement,
+redrawn by ``make picture``:
+
+.. image:: placement_mac_run13.png
+   :width: 640
+
+Run 24's placement, with a region for each cell (cells (2, 2), (0, 0),
+(0, 1) and (1, 1) west to east in band A, (0, 2) and (1, 2) in band B):
+
+.. image:: placement_mac_run24.png
+   :width: 640
+
+The worst setup path into a MAC cell, each design timed with its own
+extraction after its ECO in the flow's session with sign-off's Liberty:
+
+============ =================================================================== =========
+Design       Path                                                                Slack (ns)
+============ =================================================================== =========
+Run 13       ``lane_q[43]`` to cell (0, 1) ``partial_low[2][12]``                +0.06
+Run 22       ``lane_q[44]`` to cell (0, 1) ``partial_low[2][19]``                +0.26
+============ =================================================================== =========
+
+In run 13 that path was the whole design's worst (+0.0614 ns at sign-off).
+In run 22 the worst paths are in a BIST group and at ``mat_tdata``, and the
+MAC array has 0.2 ns more.
+
 Trials
 ------
 
@@ -265,6 +295,8 @@ Run   On commit     What it tried                             Placement  After t
 22    a4e553f       Hold 0.08 ns after the tree; repair       -0.197     +0.058
                     after the recovery
 23    a4e553f+      Run 22 with hold 0 on global routes       -0.197     +0.058
+24    3be2151       Constraints read again on the global      -0.197     +0.059
+                    routes; clock nets over 8 loads split
 ===== ============= ========================================= ========== ==========
 
 Runs 20 to 23 went on to the global routes:
@@ -278,6 +310,7 @@ Run   Global routes, before repair    After repair  Hold cells   Cell area
 21    -8.333, -0.282                  -1.939, 0.065 158, 1,290   658,732
 22    -7.832, -0.220                  -0.625, 0.080 356, 1,211   664,722
 23    -7.832, -0.220                  -0.625, 0.001 356, 1,108   663,040
+24    -8.369, -0.372                  stopped       356, 434     n/a
 ===== =============================== ============= ============ ==========
 
 Run 20 held ``scan_en`` at 0 while it repaired slew and fanout, so its 4,363
@@ -363,3 +396,19 @@ remove:
   change of parasitics, as sign-off reads them after its extraction, should
   take those cells and most of the gap to the area target away. This has
   not been tried.
+
+Run 24
+------
+
+Run 24 (commit 3be2151) reads the constraints again once the global routes
+are estimated, and splits the clock nets that the tree builder left over 8
+loads (12 buffers). With the reference pins chosen on the global routes'
+own parasitics, 21 endpoints were within 0.08 ns of hold before repair
+instead of run 22's 196, of which 177 had been output ports. The rest are
+mostly scan data pins of the gated partial bank read registers. The repair on the
+global routes then needed 78 hold buffers instead of 855, and the recovery
+kept 10,794 of the 16,631 um\ :sup:`2` that it took. The stage then stopped:
+the incremental global route after the repairs ended with congestion
+(GRT-0116), where every earlier run had none, so run 24 has no routed
+design and no area figure. Its cause has not been read.
+
