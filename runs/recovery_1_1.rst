@@ -156,34 +156,34 @@ Changes
 
 Each change answers a line of the analysis above.
 
-=============================== ====== ==================================================
-Change                          Answers What it gained where it was judged
-=============================== ====== ==================================================
-Flow reads the flow platform's  A4.1   The flow's timing of run 13's final layout equals
+================================ ======= ===================================================
+Change                           Answers What it gained where it was judged
+================================ ======= ===================================================
+Flow reads the flow platform's   A4.1    The flow's timing of run 13's final layout equals
 standard-cell Liberty, as                sign-off's (+0.0614 ns setup, +0.0033 ns hold,
-sign-off does, in synthesis,           against -0.1204 and -0.0206 before).
+sign-off does, in synthesis,             against -0.1204 and -0.0206 before).
 repair and the timing models
-Repair in the functional mode   A4.1   Run 13 reads the same with the case analysis held
-only, with ``make shift-check``        or free. The shift check on run 13's ECO database
-on the ECO's database                  reads 0.0033 ns hold, as sign-off's shift mode.
-Shared tie cells, at most 8     A1.1   4,490 ties became 759 to 785 in the trials,
-loads each within 60 um                27,000 um\ :sup:`2` less.
+Repair in the functional mode    A4.1    Run 13 reads the same with the case analysis held
+only, with ``make shift-check``          or free. The shift check on run 13's ECO database
+on the ECO's database                    reads 0.0033 ns hold, as sign-off's shift mode.
+Shared tie cells, at most 8      A1.1    4,490 ties became 759 to 785 in the trials,
+loads each within 60 um                  27,000 um\ :sup:`2` less.
 squares
-A region per MAC cell in its    A1.2   No MAC cell's registers span a macro row. Placement
-own band, with the whole of            setup -0.023 ns in run 19 against -0.670 ns for
-its adders                             run 13's placement under the same Liberty.
-Clock trunk of ``sg13g2_buf_8`` A1.4,  On one placement the tree fell from 34,820 to
-at most, no dummy loads         A2.1   25,999 um\ :sup:`2` (549 to 279 ``sg13g2_buf_16``)
-                                       with the registers' arrival spread unchanged
-                                       (-0.220 to +0.153 ns slow).
-Margins from measurement,       A1.2,  See below.
-recovery on slack, chained      A1.3
+A region per MAC cell in its     A1.2    No MAC cell's registers span a macro row. Placement
+own band, with the whole of              setup -0.023 ns in run 19 against -0.670 ns for
+its adders                               run 13's placement under the same Liberty.
+Clock trunk of ``sg13g2_buf_8``  A1.4,   On one placement the tree fell from 34,820 to
+at most, no dummy loads          A2.1    25,999 um\ :sup:`2` (549 to 279 ``sg13g2_buf_16``)
+                                         with the registers' arrival spread unchanged
+                                         (-0.220 to +0.153 ns slow).
+Margins from measurement,        A1.2,   See below.
+recovery on slack, chained       A1.3
 buffers removed
-Five clock gates in the RTL     A2.2,  Synthesis maps about 521,000 um\ :sup:`2` instead
-                                A3.2   of 530,672 (the enable multiplexers go).
-                                to
-                                A3.5
-=============================== ====== ==================================================
+Five clock gates in the RTL      A2.2,   Synthesis maps about 521,000 um\ :sup:`2` instead
+                                 A3.2    of 530,672 (the enable multiplexers go).
+                                 to
+                                 A3.5
+================================ ======= ===================================================
 
 The SRAM selects (A3.6) and the MAC array's pipeline (A3.1) stay as they are.
 
