@@ -2,7 +2,7 @@
 
 # Remove chains of buffers that setup repair strung on side paths
 # repair_timing can leave dozens of sg13g2_buf_1 in a row on one net and then fail on that path.
-# On the clock tree stage of the first 1.1 trial, 221 such buffers made the slow corner's setup
+# In run 17's clock tree stage, 221 such buffers made the slow corner's setup
 # -1.011 ns, and with them removed one more setup repair reached +0.024 ns. A buffer is in a chain
 # when it is an sg13g2_buf_1 or sg13g2_buf_2 whose input net joins it to another such rebuffer cell
 # and nothing else. Larger rebuffer cells in a row are repeaters on a long wire and stay.
