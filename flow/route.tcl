@@ -63,7 +63,7 @@ report_slack "global route"
 with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $routes/congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations 30 -congestion_report_file $routes/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 puts "route: [remove_buffer_chains] chained buffers removed"
@@ -87,7 +87,7 @@ puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_bef
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $routes/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_iterations 30 -congestion_report_file $routes/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_slack "global route repaired"
 write_db $routes/global_repaired.odb
