@@ -34,6 +34,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 22    a4e553f     route        -0.340   -6.80    +0.009   0         0     n/a        `recovery_1_1.rst`
 23    a4e553f+    global route -0.625   -22.7    +0.001   0         n/a   n/a        `recovery_1_1.rst`
 24    3be2151     global route -8.369   -687     -0.372   failed    n/a   n/a        `recovery_1_1.rst`
+25    526c951     global route -8.369   -687     -0.372   failed    n/a   n/a        `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -47,10 +48,11 @@ built stage by stage in a fresh clone (its routing stage once more after a
 fix) and judged by the sign-off command. Runs 10 to 13 are ``make record``
 from fresh clones; run 10 was stopped during the repair on its global
 routes, and its figures are from before that repair. Run 14 is ``make
-release`` from a fresh clone, the release run of 1.0. Runs 15 to 24 are trials of release 1.1, from a working
+release`` from a fresh clone, the release run of 1.0. Runs 15 to 25 are trials of release 1.1, from a working
 tree with changes on top of the commit named where it is marked +, judged
 with the flow's estimates after placement, after the clock tree or on the
 global routes after their repair, and run 22 with the flow's extraction of
-its routed design, all with sign-off's Liberty. Run 24's figures are from
-before the repair on its global routes, whose incremental route failed. Their area is left out here,
+its routed design, all with sign-off's Liberty. Runs 24 and 25 give figures
+from before the repair on their global routes, whose incremental route
+failed. Their area is left out here,
 since the record gives it by stage.

@@ -297,6 +297,8 @@ Run   On commit     What it tried                             Placement  After t
 23    a4e553f+      Run 22 with hold 0 on global routes       -0.197     +0.058
 24    3be2151       Constraints read again on the global      -0.197     +0.059
                     routes; clock nets over 8 loads split
+25    526c951       Run 24 with rip-up rounds on the          -0.197     +0.059
+                    incremental global routes
 ===== ============= ========================================= ========== ==========
 
 Runs 20 to 23 went on to the global routes:
@@ -311,6 +313,7 @@ Run   Global routes, before repair    After repair  Hold cells   Cell area
 22    -7.832, -0.220                  -0.625, 0.080 356, 1,211   664,722
 23    -7.832, -0.220                  -0.625, 0.001 356, 1,108   663,040
 24    -8.369, -0.372                  stopped       356, 434     n/a
+25    -8.369, -0.372                  stopped       356, 434     n/a
 ===== =============================== ============= ============ ==========
 
 Run 20 held ``scan_en`` at 0 while it repaired slew and fanout, so its 4,363
@@ -410,5 +413,7 @@ global routes then needed 78 hold buffers instead of 855, and the recovery
 kept 10,794 of the 16,631 um\ :sup:`2` that it took. The stage then stopped:
 the incremental global route after the repairs ended with congestion
 (GRT-0116), where every earlier run had none, so run 24 has no routed
-design and no area figure. Its cause has not been read.
+design and no area figure. Run 25 (commit 526c951) gave both incremental
+routes 30 rip-up rounds and repeated run 24 to the same point and the same
+error; no congestion report was written, and the cause has not been read.
 

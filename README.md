@@ -104,7 +104,8 @@ the area target, most of it in hold cells bought for output ports whose hold
 the global routes read about 0.33 ns short against a stale reference pin.
 Run 24 reads the constraints again on the global routes and needed 78 hold
 buffers there instead of 855, but its incremental global route after the
-repairs ended with congestion, so it has no routed design.
+repairs ended with congestion, so it has no routed design (run 25, with
+rip-up rounds on those routes, ended the same way).
 After its ECO it extracted at -0.142 ns setup and +0.029 ns hold, and the
 sign-off checks run on it failed setup in a BIST group, the fanout of two
 gated clock nets and the slew of the BIST gate's die-wide clock net; its
