@@ -4,8 +4,20 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+
+# Read the flow's constraints with a tighter slew limit on every pin
+# The kit's cells allow 2.507 ns at the slow corner. Run 22's worst path at sign-off (-0.142 ns)
+# had an sg13g2_o21ai_1 driving 153 fF of wire at 2.28 ns, within that limit, which the routed
+# ECO, sizing on placement estimates, read as mended and did not mend. Run 22's routed design had
+# 25 pins above 2.0 ns and 110 above 1.5 ns. With 2.0 ns here and the repair margin of 30%, nets
+# above 1.4 ns on the global routes are buffered or their drivers sized up while the routes are
+# still open. Sign-off's constraints keep the kit's limits.
+proc read_route_constraints {} {
+    read_flow_constraints
+    set_max_transition 2.0 [current_design]
+    set_propagated_clock [all_clocks]
+}
+read_route_constraints
 set_wire_parasitics
 set routes $build/route
 file mkdir $routes
@@ -42,9 +54,24 @@ estimate_parasitics -global_routing
 # at_mean_arrival picks the reference pin of every port budget when the constraints are read. The
 # pin chosen on placement estimates arrived 0.33 ns after the mean on run 22's global routes at
 # the fast corner, and every output port then read that much hold short.
-read_flow_constraints
-set_propagated_clock [all_clocks]
+read_route_constraints
 report_slack "global route"
+
+# Route the nets that a repair changed, or every net again where that leaves overflow
+# In runs 24 and 25 the incremental route after the hold repair ended with congestion (GRT-0116),
+# although the first global route of the same placement had no overflow at 31% usage: it reroutes
+# only the changed nets, around the routes of all the others. A full global route then starts from
+# the whole netlist. The incremental route's congestion report is kept for reading.
+proc end_incremental_route {step} {
+    global routes
+    if {[catch {global_route -end_incremental -congestion_iterations 30 -congestion_report_file $routes/congestion_$step.rpt} message]} {
+        puts "route: incremental global route after $step ended with overflow ($message); routing every net again"
+        if {[catch {global_route -congestion_iterations 30 -congestion_report_file $routes/congestion_${step}_full.rpt -verbose} message]} {
+            puts "route: global route after $step left overflow, see $routes/congestion_${step}_full.rpt ($message)"
+            exit 1
+        }
+    }
+}
 
 # Repair electrical limits and then timing on the global routes
 # The routes detour around the banks, which placement's estimates can't see. Each repair is
@@ -63,7 +90,7 @@ report_slack "global route"
 with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 30 -congestion_report_file $routes/congestion_repair_design.rpt
+end_incremental_route repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 puts "route: [remove_buffer_chains] chained buffers removed"
@@ -87,7 +114,7 @@ puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_bef
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 30 -congestion_report_file $routes/congestion_repair_timing.rpt
+end_incremental_route repair_timing
 estimate_parasitics -global_routing
 report_slack "global route repaired"
 write_db $routes/global_repaired.odb
