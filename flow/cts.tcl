@@ -105,8 +105,11 @@ foreach inst [$block getInsts] {
 # Small leaf buffers keep the load on the last trunk stage low. The trunk takes sg13g2_buf_8 at
 # most and the builder adds no dummy loads: in release 1.0 its 480 sg13g2_buf_16 drew 8.7 mW at
 # the workload and 336 dummy loads took 3,881 um2, and on the same placement the smaller trunk
-# left the registers' arrival spread unchanged.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# left the registers' arrival spread unchanged. The builder also gives the root buffer's master to
+# each tree's root, to the buffers named __f_ and to its delay buffers: with sg13g2_buf_16 as the
+# root, run 25's tree had 299 of them and 39 delay buffers (15,332 um2), and 235 of those drove
+# only four to six flops. The root takes sg13g2_buf_8 too.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
     -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
