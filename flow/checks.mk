@@ -63,9 +63,29 @@ outline: $(CHECK_DB) $(SYNTH_NETLIST)
 	@grep -q '^OUTLINE PASS' $(LOGS)/outline.log
 
 # Every own check, ending with the four-state reset simulation
-own-checks: scan-sim latencies latency-repeaters outline lockstep
+own-checks: scan-sim latencies latency-repeaters outline lockstep compare-views compare-views-fault
 	scripts/reset_xcheck.sh $(CHECKS_DIR)/xcheck
 	@echo "own-checks: PASS on the $(CHECK_STAGE) design"
+
+# The hand-off LEF abstract and pin table against release 1.0's (needs the git history)
+# Outline, pins, their layers and shapes, the supply pattern and the pin order must be equal. The
+# fault target moves one pin by a track in a copy and must see the comparison fail.
+VIEWS_REFERENCE := 95f9102
+VIEWS_BUILT := $(BUILD)/views
+.PHONY: compare-views compare-views-fault
+$(CHECKS_DIR)/views_1_0/$(TOP).lef $(CHECKS_DIR)/views_1_0/$(TOP).pins: $(CHECKS_DIR)/views_1_0/%:
+	@mkdir -p $(@D)
+	git show $(VIEWS_REFERENCE):views/$* > $@.new
+	mv $@.new $@
+compare-views: $(CHECKS_DIR)/views_1_0/$(TOP).lef $(CHECKS_DIR)/views_1_0/$(TOP).pins
+	python3 scripts/compare_views.py $^ $(VIEWS_BUILT)/$(TOP).lef $(VIEWS_BUILT)/$(TOP).pins
+compare-views-fault: $(CHECKS_DIR)/views_1_0/$(TOP).lef $(CHECKS_DIR)/views_1_0/$(TOP).pins
+	sh tests/faults/pin_moved.sh $(VIEWS_BUILT)/$(TOP).lef $(CHECKS_DIR)/pin_moved.lef
+	python3 scripts/compare_views.py $^ $(CHECKS_DIR)/pin_moved.lef $(VIEWS_BUILT)/$(TOP).pins > $(CHECKS_DIR)/pin_moved.log; \
+		status=$$?; cat $(CHECKS_DIR)/pin_moved.log; \
+		if [ $$status -eq 1 ] && grep -q 'pin ahb_haddr\[0\] shapes differ' $(CHECKS_DIR)/pin_moved.log; \
+		then echo "compare-views-fault: the moved pin was caught"; \
+		else echo "compare-views-fault: FAIL, the moved pin was not caught"; exit 1; fi
 
 # Release 1.0's RTL and the current RTL side by side on every output port (needs the git history)
 lockstep:
