@@ -141,59 +141,70 @@ foreach net [$block getNets] {
 }
 puts "cts: $split buffers split clock nets over the fanout limit"
 
+detailed_placement
+
 # Split the clock nets whose loads lie far apart
 # Sign-off allows 150 ps of slew at a register's clock pin at the typical corner. On the tree of
 # run 27 the six nets over it spanned 730 to 1,493 um (half-perimeter of their loads): gated
 # trees whose flops lie in strips or at the four BIST groups, where the builder's last levels
 # drive a few loads across the die (253 to 264 ps on the BIST gate's branches, 191 to 239 ps on
 # the MAC store gate's). The widest net under it spanned 834 um, and no net under 600 um came
-# within 40 ps of it. Each net over 600 um has its loads taken in order along its longer side
-# into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at its centre.
-set spread_limit 600.0
+# within 40 ps of it. Each net over 500 um has its loads taken in order along its longer side
+# into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at its centre. The
+# limit leaves room for legalization, which moved tree buffers out of the MAC regions and made
+# two of run 28's nets grow from under 600 um to 730 and 738 um after a split before it. So the
+# nets are split on legal places, twice, with legalization after each round.
+set spread_limit 500.0
 set group_span 300.0
 set spread 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    set has_driver 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set has_driver 1 }
-        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
-    }
-    if {!$has_driver || [llength $loads] < 2} continue
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {$width + $height <= $spread_limit} continue
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set groups {}
-    set group {}
-    foreach load [lsort -integer -index $axis $loads] {
-        if {[llength $group] && ([llength $group] == 8 ||
-            [microns [expr {[lindex $load $axis] - [lindex $group 0 $axis]}]] > $group_span)} {
-            lappend groups $group
-            set group {}
+proc split_spread_nets {} {
+    global block dbu leaf_master spread_limit group_span spread
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        set has_driver 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set has_driver 1 }
+            if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
         }
-        lappend group $load
-    }
-    lappend groups $group
-    if {[llength $groups] < 2} continue
-    puts [format "cts: %s spans %.0f um, %d loads in %d groups" [$net getName] [expr {$width + $height}] [llength $loads] [llength $groups]]
-    foreach group $groups {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
-        set buffer [clock_buffer clock_spread_$spread $leaf_master $x $y]
-        foreach load $group {
-            [lindex $load 0] disconnect
-            [lindex $load 0] connect [[$buffer findITerm X] getNet]
+        if {!$has_driver || [llength $loads] < 2} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+        set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$width + $height <= $spread_limit} continue
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set groups {}
+        set group {}
+        foreach load [lsort -integer -index $axis $loads] {
+            if {[llength $group] && ([llength $group] == 8 ||
+                [microns [expr {[lindex $load $axis] - [lindex $group 0 $axis]}]] > $group_span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $load
         }
-        [$buffer findITerm A] connect $net
-        incr spread
+        lappend groups $group
+        if {[llength $groups] < 2} continue
+        puts [format "cts: %s spans %.0f um, %d loads in %d groups" [$net getName] [expr {$width + $height}] [llength $loads] [llength $groups]]
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+            set buffer [clock_buffer clock_spread_$spread $leaf_master $x $y]
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect [[$buffer findITerm X] getNet]
+            }
+            [$buffer findITerm A] connect $net
+            incr spread
+        }
     }
 }
+foreach round {1 2} {
+    split_spread_nets
+    detailed_placement
+}
 puts "cts: $spread buffers split clock nets whose loads lie far apart"
-detailed_placement
 estimate_parasitics -placement
 
 # Read the edge times of every clock
