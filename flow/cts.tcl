@@ -150,10 +150,12 @@ detailed_placement
 # drive a few loads across the die (253 to 264 ps on the BIST gate's branches, 191 to 239 ps on
 # the MAC store gate's). The widest net under it spanned 834 um, and no net under 600 um came
 # within 40 ps of it. Each net over 500 um has its loads taken in order along its longer side
-# into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at its centre. The
-# limit leaves room for legalization, which moved tree buffers out of the MAC regions and made
-# two of run 28's nets grow from under 600 um to 730 and 738 um after a split before it. So the
-# nets are split on legal places, twice, with legalization after each round.
+# into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at its centre. Only
+# nets with register clock pins among their loads count, since the limit is a register's, and a
+# net split once, whose loads are then the group buffers, is not split again. The limit leaves
+# room for legalization, which moved tree buffers out of the MAC regions and made two of run 28's
+# nets grow from under 600 um to 730 and 738 um after a split before it. So the nets are split on
+# legal places, twice, with legalization after each round.
 set spread_limit 500.0
 set group_span 300.0
 set spread 0
@@ -163,11 +165,17 @@ proc split_spread_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads {}
         set has_driver 0
+        set registers 0
+        set split_before 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set has_driver 1 }
-            if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
+            if {![$iterm isInputSignal]} continue
+            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} { incr registers }
+            if {[string match clock_spread_* [[$iterm getInst] getName]]} { set split_before 1 }
         }
-        if {!$has_driver || [llength $loads] < 2} continue
+        if {!$has_driver || !$registers || $split_before || [llength $loads] < 2} continue
         set xs [lmap load $loads {lindex $load 1}]
         set ys [lmap load $loads {lindex $load 2}]
         set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
