@@ -149,8 +149,9 @@ detailed_placement
 # trees whose flops lie in strips or at the four BIST groups, where the builder's last levels
 # drive a few loads across the die (253 to 264 ps on the BIST gate's branches, 191 to 239 ps on
 # the MAC store gate's). The widest net under it spanned 834 um, and no net under 600 um came
-# within 40 ps of it. Each net over 500 um has its loads taken in order along its longer side
-# into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at its centre. Only
+# within 40 ps of it. Each net over 500 um, its driver included, has its loads taken in order
+# along its longer side into groups of at most 300 um and 8 loads, each behind an sg13g2_buf_8 at
+# its centre, so that a far driver reaches a close group through one buffer too. Only
 # nets with register clock pins among their loads count, since the limit is a register's, and a
 # net split once, whose loads are then the group buffers, is not split again. The limit leaves
 # room for legalization, which moved tree buffers out of the MAC regions and made two of run 28's
@@ -164,20 +165,20 @@ proc split_spread_nets {} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads {}
-        set has_driver 0
+        set driver {}
         set registers 0
         set split_before 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set has_driver 1 }
+            if {[$iterm isOutputSignal]} { set driver [list $iterm {*}[[$iterm getInst] getLocation]] }
             if {![$iterm isInputSignal]} continue
             lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
             set master [[$iterm getInst] getMaster]
             if {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} { incr registers }
             if {[string match clock_spread_* [[$iterm getInst] getName]]} { set split_before 1 }
         }
-        if {!$has_driver || !$registers || $split_before || [llength $loads] < 2} continue
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
+        if {$driver eq {} || !$registers || $split_before} continue
+        set xs [lmap load [concat $loads [list $driver]] {lindex $load 1}]
+        set ys [lmap load [concat $loads [list $driver]] {lindex $load 2}]
         set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
         set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
         if {$width + $height <= $spread_limit} continue
@@ -193,7 +194,6 @@ proc split_spread_nets {} {
             lappend group $load
         }
         lappend groups $group
-        if {[llength $groups] < 2} continue
         puts [format "cts: %s spans %.0f um, %d loads in %d groups" [$net getName] [expr {$width + $height}] [llength $loads] [llength $groups]]
         foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
