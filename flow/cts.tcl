@@ -108,8 +108,12 @@ foreach inst [$block getInsts] {
 # left the registers' arrival spread unchanged. The builder also gives the root buffer's master to
 # each tree's root, to the buffers named __f_ and to its delay buffers: with sg13g2_buf_16 as the
 # root, run 25's tree had 299 of them and 39 delay buffers (15,332 um2), and 235 of those drove
-# only four to six flops. The root takes sg13g2_buf_8 too.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# only four to six flops. With the root at sg13g2_buf_8 and both sizes in the list, the builder
+# took sg13g2_buf_8 for all of them and for its whole trunk: run 29's tree had 753 (17,760 um2,
+# beside 447 sg13g2_buf_4 leaf buffers of 6,490 um2). 540 of them drive four to eight loads, as a
+# leaf buffer does, and the rest at most three over at most 200 um. The builder therefore gets
+# sg13g2_buf_4 only, as the root and in the list.
+clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_4} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
     -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -411,15 +415,19 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners, and again once the repairs are legal
 # On run 13's routed netlist the placement estimate's setup slack exceeded the extracted one by
 # 0.05 ns in the median near the limit, which the setup margin covers. Its hold error lies about 0
-# (median +0.005 ns, 5% and 95% at -0.07 and +0.19 ns). Hold is repaired here with 0.08 ns all
-# the same, because a hold buffer costs less here than on global routes: run 13 took 624 cells
-# here and 78 more there, and run 21, which repaired to 0 here, took 158 and then 1,132.
+# (median +0.005 ns, 5% and 95% at -0.07 and +0.19 ns). Hold was repaired here with 0.08 ns,
+# because run 21, which repaired to 0 here, took 158 cells here and then 1,132 on the global
+# routes, most of them for output ports read against a stale reference pin. The global routes
+# now read the constraints again and repair hold on their own estimate (101 cells in run 29),
+# while 0.08 ns here took 420 delay cells (6,900 um2) in run 29, of which about half were for
+# endpoints between 0.04 and 0.08 ns on its tree (209 endpoints under 0.04 ns, 422 under 0.08).
+# Hold is therefore repaired here to 0.04 ns.
 foreach pass {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     puts "cts: repair pass $pass, [remove_buffer_chains] chained buffers removed"
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
     detailed_placement
     estimate_parasitics -placement
     puts [format "cts: repair pass %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $pass \

@@ -77,17 +77,18 @@ proc end_incremental_route {step} {
 # The routes detour around the banks, which placement's estimates can't see. Each repair is
 # legalized and its nets routed again incrementally. The margins come from run 13's routed
 # netlist timed on its own global routes and extracted (scripts/slack_compare.tcl):
-# - Slew and capacitance 30%. Pins above half their limit came out at up to 1.33 times their
-#   global-route estimate, which needs 25%.
+# - Slew and capacitance 25%. Pins above half their limit came out at up to 1.33 times their
+#   global-route estimate, which needs 25%. At 30% the first repair here inserted 1,151 buffers
+#   in run 29, and the routed ECO repairs what is left on extracted parasitics.
 # - Setup 0. The estimate was pessimistic at 99% of the endpoints within 1 ns of their limit
 #   (median 0.41 ns), so any margin only over-repairs.
 # - Hold 0.08 ns. Flops came out at most 0.136 ns below their estimate, and SRAM data pins up to
 #   0.214 ns, from the bank branch's clock. 0.08 ns left 40 endpoints short after extraction, 38
 #   of them at SRAM pins, which the routed ECO repairs on extracted parasitics. Covering them
 #   here would move thousands of endpoints.
-# - Recovery. Cells on paths with more than 0.05 ns of setup slack on this estimate are sized
-#   down before hold is repaired.
-with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
+# - Recovery. Cells on paths with setup slack on this estimate are sized down before hold is
+#   repaired, with no margin for the same reason as setup's.
+with_test_inputs_free { repair_design -slew_margin 25 -cap_margin 25 }
 global_route -start_incremental
 detailed_placement
 end_incremental_route repair_design
@@ -98,7 +99,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 set area_before [rsz::design_area]
 set_dont_use {sg13g2_dlygate*}
-repair_timing -recover_power 100 -setup_margin 0.05
+repair_timing -recover_power 100 -setup_margin 0.0
 unset_dont_use {sg13g2_dlygate*}
 puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before - [rsz::design_area]) * 1e12}]]
 
@@ -107,7 +108,7 @@ puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before 
 # select tree down to sg13g2_buf_1 with slews up to 2.4 ns, which left recovery checks 0.77 ns
 # short and a macro's BIST mask pins 1.52 ns short. Delay cells are kept from it, because in run
 # 22 it swapped repeaters for sg13g2_dlygate4sd3_1 of 1.5 ns each on a crossbar path.
-with_test_inputs_free { repair_design -slew_margin 30 -cap_margin 30 }
+with_test_inputs_free { repair_design -slew_margin 25 -cap_margin 25 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
