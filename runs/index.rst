@@ -35,6 +35,10 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 23    a4e553f+    global route -0.625   -22.7    +0.001   0         n/a   n/a        `recovery_1_1.rst`
 24    3be2151     global route -8.369   -687     -0.372   failed    n/a   n/a        `recovery_1_1.rst`
 25    526c951     global route -8.369   -687     -0.372   failed    n/a   n/a        `recovery_1_1.rst`
+26    2e10ddb     route        stopped  n/a      n/a      n/a       n/a   n/a        `recovery_1_1.rst`
+27    94cf229     sign-off     +0.1737  0        +0.0260  0         0     656,557    `recovery_1_1.rst`
+28    d0fbfda     clock tree   -0.350   -0.350   +0.053   n/a       n/a   638,366    `recovery_1_1.rst`
+29    d0fbfda     sign-off     +0.0962  0        +0.0426  0         0     656,167    `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -55,4 +59,9 @@ global routes after their repair, and run 22 with the flow's extraction of
 its routed design, all with sign-off's Liberty. Runs 24 and 25 give figures
 from before the repair on their global routes, whose incremental route
 failed. Their area is left out here,
-since the record gives it by stage.
+since the record gives it by stage. Runs 26 to 29 ran from clones of the
+commit named, on run 25's placement: run 26 was stopped in its routing
+stage, run 28 is the clock tree stage alone (its last version), and runs
+27 and 29 went through ``make signoff``, whose figures these are; their
+area is sign-off's cell area of the final layout, and run 28's that of its
+tree stage.

@@ -417,3 +417,59 @@ design and no area figure. Run 25 (commit 526c951) gave both incremental
 routes 30 rip-up rounds and repeated run 24 to the same point and the same
 error; no congestion report was written, and the cause has not been read.
 
+
+Runs 26 to 29
+-------------
+
+Each of these ran from a clone of the commit named, on run 25's placement
+(the placement stage's inputs were unchanged), and went through
+``make signoff`` unless it says otherwise. The clock-pin slews at the
+typical corner after the tree were read with the typical Liberty on
+placement estimates; on run 22 that reading gave the same 9 pins over
+150 ps as sign-off (264 ps worst on the estimate, 222 ps at sign-off).
+
+* Run 26 (commit 2e10ddb) gave the routing stage a full global route
+  wherever an incremental one ends with overflow, and a slew limit of 2.0 ns
+  on every pin while the global routes are repaired (run 22's worst path at
+  sign-off had an ``sg13g2_o21ai_1`` at 2.28 ns of slew on 153 fF, which
+  its routed ECO read as mended on placement estimates). Its tree was run
+  25's, whose 9 clock pins over 150 ps would fail sign-off again, so it was
+  stopped during its routing stage.
+* Run 27 (commit 94cf229) gave the tree builder ``sg13g2_buf_8`` as the
+  root buffer, which it also uses for its ``__f_`` buffers and delay
+  buffers (338 ``sg13g2_buf_16`` in run 25). The incremental global route
+  after the hold repair ended with GRT-0116 again, and the full global
+  route that followed had no overflow. Sign-off: setup +0.1737 ns, hold
+  +0.0260 ns, equal to the flow's extraction after its ECO; 656,557 um\
+  :sup:`2` of cells; 59.59 mW at the workload; DRC, LVS, gate-level
+  simulation, equivalence, IR drop and power passed. It failed the clock
+  check: 15 clock pins over 150 ps (235.6 ps), on gated nets whose last
+  levels drive a few loads across the die. Its planted fault
+  ``scan_enable_cut`` was not caught: the fault fell on
+  ``u_bist.enable_trail[1]``, whose scan input is also its functional
+  input, so a lost scan enable changes nothing in shift. Commit a420afb
+  plants it on the next flop whose D and SCD differ, where the shift
+  simulation fails as it should.
+* Run 28 (commits dfcd403 to d0fbfda) was the tree stage only, three
+  times: clock nets whose loads spread over 600, then 500 um are split into
+  groups behind their own buffer. Splitting before legalization left two
+  nets at 730 and 738 um; splitting twice split the new nets again; the
+  third version measures the net with its driver, splits only nets with
+  register clock pins, and each net once. Its worst clock pin then read
+  103 ps at the typical corner on placement estimates.
+* Run 29 (commit d0fbfda) is run 27 with that split. Sign-off: setup
+  +0.0962 ns, hold +0.0426 ns, clock slew 74 ps, 656,167 um\ :sup:`2` of
+  cells, 59.66 mW; every check passed but the cell area goal, the
+  committed views and the record (both still release 1.0's, as expected)
+  and the planted fault above (its fix came later). ``make own-checks``
+  passed on its final design, and ``make compare-views`` found its LEF
+  abstract and pin order equal to release 1.0's: 475 signal pins and the
+  two supply pins with their 126 TopMetal1 shapes, the outline, and 475
+  pin-table lines in order (380 pins carry other antenna figures).
+
+Run 29's cells after its global-route repair came to 655,120 um\
+:sup:`2`: the tree builder's 753 ``sg13g2_buf_8`` (17,760 um\ :sup:`2`,
+540 of them driving four to eight loads as a leaf buffer does), 420 hold
+delay cells after the tree (6,900 um\ :sup:`2`), and 1,151 buffers from the
+first electrical repair on the global routes. Commit aff4d15 answers all
+three.
