@@ -108,7 +108,13 @@ puts [format "route: recovery took back %.0f um2 of cells" [expr {($area_before 
 # select tree down to sg13g2_buf_1 with slews up to 2.4 ns, which left recovery checks 0.77 ns
 # short and a macro's BIST mask pins 1.52 ns short. Delay cells are kept from it, because in run
 # 22 it swapped repeaters for sg13g2_dlygate4sd3_1 of 1.5 ns each on a crossbar path.
+# This last setup repair can string buffers in chains again: run 30 kept 47 chained rebuffer
+# cells from it, and its worst path after the ECO (+0.012 ns) ran through eleven of them. They
+# are removed once more, and setup repaired again.
 with_test_inputs_free { repair_design -slew_margin 25 -cap_margin 25 }
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts "route: [remove_buffer_chains] chained buffers removed after the recovery"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
