@@ -14,7 +14,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $routes/$corner.spef
 }
 
-# Repair targets on extracted parasitics
+# Keep the routed design where its extracted slack meets the targets and the electrical limits are met
 # The targets leave about 0.02 ns of setup and 0.007 ns of hold above the release's floors
 # (0.061 and 0.003 ns) for the reroute of the ECO's own nets. The flow's extraction read run 13
 # within 1 ps of sign-off's.
@@ -28,6 +28,15 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set misses [electrical_misses]
 puts [format "eco: routed design, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $setup $hold $misses]
+if {$setup >= $setup_target && $hold >= $hold_target && $misses == 0} {
+    write_db $routes/eco.odb
+    file mkdir $routes/eco
+    foreach corner {slow fast} {
+        file copy -force $routes/$corner.spef $routes/eco/$corner.spef
+    }
+    puts "eco: nothing to repair, written $routes/eco.odb"
+    exit
+}
 
 # Note every cell's master and place
 set block [ord::get_db_block]
@@ -60,30 +69,6 @@ if {[worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin [expr {$hold_target + 0.04}] -setup_margin $setup_target
 }
 puts [format "eco: repaired on estimates, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
-
-# Recover area and power on the extracted parasitics
-# The recovery on the global routes judged paths on their estimate, which was pessimistic at 99%
-# of the endpoints within 1 ns of their limit (median 0.41 ns, run 13), so on extraction most
-# paths have slack that it left. Here cells on paths with more than 0.15 ns of setup slack are
-# sized down, delay cells kept out as on the global routes. A resized cell's nets are estimated
-# from placement from then on and routed again below, so the margin stands well above the setup
-# target. Electrical limits and timing are then repaired again.
-set area_before [rsz::design_area]
-set_dont_use {sg13g2_dlygate*}
-repair_timing -recover_power 100 -setup_margin 0.15
-unset_dont_use {sg13g2_dlygate*}
-puts [format "eco: recovery took back %.0f um2 of cells" [expr {($area_before - [rsz::design_area]) * 1e12}]]
-if {[electrical_misses] > 0} {
-    with_test_inputs_free { repair_design }
-}
-if {[worst_slack -max] < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
-}
-if {[worst_slack -min] < $hold_target} {
-    repair_timing -hold -hold_margin [expr {$hold_target + 0.04}] -setup_margin $setup_target
-}
-puts [format "eco: after recovery, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses, %.0f um2 kept" \
-    [worst_slack -max] [worst_slack -min] [electrical_misses] [expr {($area_before - [rsz::design_area]) * 1e12}]]
 
 # Buffer the drivers of the nets that still break a slew or capacitance limit
 # repair_design judges a net that it changes by its placement, and on run 11's routed design it
