@@ -427,7 +427,7 @@ foreach pass {1 2} {
     puts "cts: repair pass $pass, [remove_buffer_chains] chained buffers removed"
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+    repair_hold 0.04 0.0
     detailed_placement
     estimate_parasitics -placement
     puts [format "cts: repair pass %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $pass \

@@ -66,7 +66,7 @@ if {[worst_slack -max] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
 }
 if {[worst_slack -min] < $hold_target} {
-    repair_timing -hold -hold_margin [expr {$hold_target + 0.04}] -setup_margin $setup_target
+    repair_hold [expr {$hold_target + 0.04}] $setup_target
 }
 puts [format "eco: repaired on estimates, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
 

@@ -32,3 +32,17 @@ proc with_test_inputs_free {body} {
     uplevel 1 $body
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+
+# Repair hold with delay cells for large misses and plain buffers for the rest
+# Run 30 kept about 650 hold cells, all sg13g2_dlygate4sd3_1 (16.3 um2, 0.24 to 0.32 ns at the fast
+# corner with a small load), which repair_timing takes for every miss because they give the most
+# delay for their area. Most misses are small: on run 29's tree 422 endpoints were under the
+# 0.08 ns margin and 128 under 0, and 430 of run 30's hold cells feed a scan data pin next to its
+# chain neighbour. sg13g2_buf_1 gives 0.04 to 0.1 ns there for 7.3 um2. So endpoints more than
+# 0.08 ns short of the margin get delay cells first, and the rest plain buffers.
+proc repair_hold {margin setup_margin} {
+    repair_timing -hold -hold_margin [expr {max(0.0, $margin - 0.08)}] -setup_margin $setup_margin
+    set_dont_use {sg13g2_dlygate*}
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    unset_dont_use {sg13g2_dlygate*}
+}

@@ -118,7 +118,7 @@ puts "route: [remove_buffer_chains] chained buffers removed after the recovery"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 puts [format "route: after the repair, recovery kept %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+repair_hold 0.08 0.0
 global_route -start_incremental
 detailed_placement
 end_incremental_route repair_timing
