@@ -473,3 +473,40 @@ Run 29's cells after its global-route repair came to 655,120 um\
 delay cells after the tree (6,900 um\ :sup:`2`), and 1,151 buffers from the
 first electrical repair on the global routes. Commit aff4d15 answers all
 three.
+
+Runs 30 to 33
+-------------
+
+* Run 30 (commit aff4d15) took the tree builder's buffers down to
+  ``sg13g2_buf_4`` (root and list), repaired hold after the tree to
+  0.04 ns instead of 0.08 ns, and on the global routes gave the electrical
+  repair 25% margins and the recovery no setup margin. The tree's cells fell
+  from 637,669 to 629,942 um\ :sup:`2`, but the mean register arrival rose
+  from 2.43 to 3.17 ns at the slow corner and the spread around it from
+  -0.29/+0.37 to -0.37/+0.48 ns, and the hold cells moved to the global
+  routes (325 after the tree, 297 there, against 420 and 101 in run 29).
+  Its cells after the global-route repair came to 647,728 um\ :sup:`2`,
+  routed 649,214, after the ECO 649,767. The ECO extracted at +0.012 ns of
+  setup, under the 0.061 ns target, on a path through eleven chained
+  ``sg13g2_buf_1`` rebuffer cells that the last setup repair on the global
+  routes had strung (47 such cells in its database, 5 in run 29's). Its
+  sign-off was stopped.
+* Run 31 (commit 1c0cb76) ran run 30's routed design through an ECO that
+  also sized cells down on paths with more than 0.15 ns of extracted setup
+  slack. It took back 2,301 um\ :sup:`2` and kept 1,892, rerouted 703 nets,
+  and extracted at -0.225 ns: the resized cells' nets were judged on
+  placement estimates until they were routed again. Commit e8771f5 takes
+  it out.
+* Run 32 (commit e8771f5) was run 30's tree with the chained rebuffer
+  cells removed once more after the last setup repair on the global routes
+  (47 of them). Its global-route repair ended at 647,407 um\ :sup:`2`; it
+  was stopped in detailed routing, since run 33's global routes read
+  3,700 um\ :sup:`2` less.
+* Run 33 (commit c0b24ef) repairs hold with delay cells only for
+  endpoints more than 0.08 ns short of the margin and with plain buffers
+  for the rest (``repair_hold`` in ``flow/repair.tcl``), after the tree, on
+  the global routes and in the ECO. After the tree it took 177 delay cells
+  and 160 ``sg13g2_buf_1`` (628,686 um\ :sup:`2`), on the global routes 8
+  and 395 (643,745 um\ :sup:`2`); routed 644,927, after the ECO 645,417.
+  The flow's extraction after the ECO read setup +0.078 ns and hold
+  +0.044 ns.
