@@ -15,7 +15,11 @@ internal design in the specification. These notes cover what you need to
 place, connect, time and power the block in the chip. Figures come from
 run 13 (commit d792181), the run that signed the block off, unless a row says
 otherwise. The release notes name the release run, which built the same
-layout.
+layout. These notes describe release 1.0 (commit 95f9102). The views
+committed in ``views/`` after it are those of the release 1.1 candidate
+(run 33), whose pins, layers, positions, outline and supply pattern equal
+1.0's; its clock, power and timing-model figures come into these notes with
+the 1.1 release.
 
 Views
 -----

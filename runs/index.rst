@@ -39,6 +39,10 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 27    94cf229     sign-off     +0.1737  0        +0.0260  0         0     656,557    `recovery_1_1.rst`
 28    d0fbfda     clock tree   -0.350   -0.350   +0.053   n/a       n/a   638,366    `recovery_1_1.rst`
 29    d0fbfda     sign-off     +0.0962  0        +0.0426  0         0     656,167    `recovery_1_1.rst`
+30    aff4d15     route + ECO  +0.012   0        +0.049   0         0     649,767    `recovery_1_1.rst`
+31    1c0cb76     route + ECO  -0.225   -0.579   +0.047   0         0     648,102    `recovery_1_1.rst`
+32    e8771f5     global route -0.304   -2.959   +0.011   0         n/a   647,407    `recovery_1_1.rst`
+33    c0b24ef     sign-off     +0.0641  0        +0.0436  0         0     645,417    `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -64,4 +68,6 @@ commit named, on run 25's placement: run 26 was stopped in its routing
 stage, run 28 is the clock tree stage alone (its last version), and runs
 27 and 29 went through ``make signoff``, whose figures these are; their
 area is sign-off's cell area of the final layout, and run 28's that of its
-tree stage.
+tree stage. Runs 30 to 32 are judged with the flow's extraction after the
+ECO (30, 31) or on the repaired global routes (32), and run 33 by
+``make signoff`` in its clone.

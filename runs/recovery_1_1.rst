@@ -510,3 +510,29 @@ Runs 30 to 33
   and 395 (643,745 um\ :sup:`2`); routed 644,927, after the ECO 645,417.
   The flow's extraction after the ECO read setup +0.078 ns and hold
   +0.044 ns.
+
+Run 33's sign-off (``make signoff`` in its clone, on the placement inputs
+of run 30) ended::
+
+    PASS  drc          3 of 3 items passed, 1632 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 80 s
+    FAIL  record       13 of 17 items passed, 0 s
+            fail cell_area_um2: 6.4542e+05, recorded as 7.0499e+05 (within 1.41e+04)
+            fail power_mw: 57.848, recorded as 70.851 (within 1.42)
+    SIGNOFF FAIL arlon_cov (not signed off): 29 passed; failed: rebuilt, record; not applicable: lock, frozen, levels
+
+Only the two checks that hold the layout to what is committed failed: the
+views and ``runs/signoff.csv`` were still release 1.0's in that clone. Its
+own checks passed. The worst paths at the slow corner:
+
+::
+
+    +0.0641 ns  snap_tvalid (input port) to u_core.u_ingest.occupancy[5]
+    +0.1044 ns  u_core.u_output.read_pointer to mat_tdata[59] (output port)
+    +0.1123 ns  MAC cell (0, 0) start_from_preload to u_core.partial_write_data[123]
+    hold, fast corner: +0.0436 ns; typical +0.0544 ns; shift mode the same
+    power at the workload: 57.85 mW (sum of sign-off's instance power)
+
+The flow's extraction after the ECO read +0.078 ns of setup, 14 ps above
+sign-off's, and the same hold (+0.044 ns).

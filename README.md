@@ -85,34 +85,30 @@ clock insertion delay; counted from the tree they all meet their budgets,
 and the integration notes say how to balance the block's clock pins.
 
 Release 1.1, the recovery of area and power at the same frequency, outline,
-pins and function, is under way and not released; 1.0 stays the release.
-Its targets (cell area at most 648,000 um2, workload power at most 67.3 mW,
-setup at least +0.061 ns and hold at least +0.003 ns) stand in the
-specification and as goals in `signoff/arlon_cov.toml`, so a `make signoff`
-of the current commit checks them. Done for 1.1 (runs 15 to 23,
-[runs/recovery_1_1.rst](runs/recovery_1_1.rst)): the analysis of 1.0's area by stage and its power by
-unit, register enable and SRAM select; the flow now reads sign-off's
-Liberty and its functional constraints, which made its timing of run 13
-equal sign-off's (+0.0614 ns, +0.0033 ns, against -0.120 and -0.021 ns
-before), with `make shift-check` for the shift mode; shared tie cells
-(4,490 to about 770); a placement region for each MAC cell in its own band;
-a clock trunk without `sg13g2_buf_16` and without dummy loads; repair
-margins from measured estimate against extraction; and five RTL clock gates,
-reviewed, with a lockstep test against 1.0's RTL. Open: the best full trial
-(run 22) ends its global-route repair at 664,722 um2 of cells, 16,700 over
-the area target, most of it in hold cells bought for output ports whose hold
-the global routes read about 0.33 ns short against a stale reference pin.
-Run 24 reads the constraints again on the global routes and needed 78 hold
-buffers there instead of 855, but its incremental global route after the
-repairs ended with congestion, so it has no routed design (run 25, with
-rip-up rounds on those routes, ended the same way).
-After its ECO it extracted at -0.142 ns setup and +0.029 ns hold, and the
-sign-off checks run on it failed setup in a BIST group, the fanout of two
-gated clock nets and the slew of the BIST gate's die-wide clock net; its
-power could not be measured, because the netlist gave each shared tie's net
-its instance's name (now fixed). No run of 1.1 has been signed off, so
-power, area and timing against the 1.1 targets are not yet known, and
-release 1.0 stays the release.
+pins and function, is not released yet; 1.0 stays the release. Its targets
+(cell area at most 648,000 um2, workload power at most 67.3 mW, setup at
+least +0.061 ns, hold at least +0.003 ns) stand in the specification and as
+goals in `signoff/arlon_cov.toml`, so a `make signoff` of the current commit
+checks them. The candidate is run 33 (commit c0b24ef,
+[runs/recovery_1_1.rst](runs/recovery_1_1.rst)): `make signoff` in its
+clone read 645,417 um2 of cells, 57.85 mW at the workload, setup +0.0641 ns
+and hold +0.0436 ns, and its LEF abstract and pin order equal release 1.0's
+(`make compare-views`). `views/` now holds run 33's abstract and timing
+models; release 1.0's views are those of commit 95f9102. Still to do for
+1.1: `make record` from a fresh clone at the commit that holds these views
+(run 34, under way when this was written), then `make release` from a fresh
+clone, the release notes, the integration notes' figures and the targets
+table below with a 1.0 column.
+
+What 1.1 changed, each line of the analysis in the run record cited: the
+flow reads sign-off's Liberty and functional constraints (its timing of run
+13 equals sign-off's), with `make shift-check` for the shift mode; shared
+tie cells (4,490 to about 770); a placement region for each MAC cell; a
+clock tree of `sg13g2_buf_4` and `sg13g2_buf_8` without dummy loads, whose
+clock nets that spread over 500 um are split into local groups; repair
+margins from measured estimate against extraction; recovery on the global
+routes; hold repaired with plain buffers where a miss is small; and five
+RTL clock gates, reviewed, with a lockstep test against 1.0's RTL.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
