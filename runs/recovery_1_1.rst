@@ -536,3 +536,63 @@ own checks passed. The worst paths at the slow corner:
 
 The flow's extraction after the ECO read +0.078 ns of setup, 14 ps above
 sign-off's, and the same hold (+0.044 ns).
+
+Flow beside sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+Setup at the slow corner and hold at the fast corner, in ns; slew and
+capacitance as the number of pins over their limits. The flow's routed
+figures are the ECO's first reading of the routed design, which reads the
+constraints after extraction as sign-off does; the routing stage's own
+report reads them on the global routes' estimate and gave run 33's
+``mat_tdata[59]`` -0.156 ns there against -0.025 ns.
+
+================ ============================ ============================ =========================
+Run              Flow, routed design          Flow, after the ECO          Sign-off
+================ ============================ ============================ =========================
+13 (1.0, before  n/a                          -0.120 / -0.021              +0.0614 / +0.0033,
+the change)                                                                electrical pass
+22               -0.340 / +0.009, 3 misses    -0.142 / +0.029              -0.1421 / +0.0288
+27               -0.321 / +0.005, 1 miss      +0.174 / +0.026              +0.1737 / +0.0260,
+                                                                           electrical pass
+29               -0.011 / -0.006, 0 misses    +0.092 / +0.043              +0.0962 / +0.0426,
+                                                                           electrical pass
+33               -0.025 / -0.005, 4 misses    +0.078 / +0.044              +0.0641 / +0.0436,
+                                                                           electrical pass
+================ ============================ ============================ =========================
+
+The ECO's own electrical count after its repair is not printed; sign-off's
+electrical check passed on runs 27, 29 and 33 with no pin over a limit.
+Setup after the ECO agreed within 1 ps on runs 22 and 27 and 4 ps on run 29, and read
+14 ps optimistic on run 33, on a path from the ``snap_tvalid`` input port,
+whose budget counts from the mean register arrival that each tool finds on
+its own extraction.
+
+Run 33's area by stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/area_by_stage.tcl`` on run 33's build, beside release 1.0's
+final column from A1. Run 33's hold cells are split by master: its
+``sg13g2_buf_1`` hold cells count with the repair buffers, its delay cells
+as delay cells.
+
+====================== ======== ======== ======== ======== ======== ==========
+Area (um\ :sup:`2`)    Synth    Placed   Tree     CTS      Final    1.0 final
+====================== ======== ======== ======== ======== ======== ==========
+Tie cells              32,652   5,574    5,574    5,574    5,574    32,594
+Repair buffers         80       46,626   46,626   48,218   60,732   61,530
+Delay cells            0        0        0        2,890    3,037    13,701
+Resized cells (growth) 0        561      561      648      891      1,843
+Scan flops (growth)    0        63,112   63,112   63,112   63,112   63,025
+Clock tree             0        0        19,200   19,200   19,200   32,129
+Antenna diodes         0        0        0        0        3,827    2,243
+Other synthesized      489,039  489,044  489,044  489,044  489,044  497,926
+Total                  521,771  604,917  624,117  628,686  645,417  704,991
+====================== ======== ======== ======== ======== ======== ==========
+
+Other synthesized counts every synthesized cell at its synthesized area, as
+in A1. The synthesized netlist is 8,881 um\ :sup:`2` smaller than 1.0's,
+from the RTL of 1.1. Against 1.0's final figures the shared ties save
+27,020, the clock tree 12,929 and the delay cells 10,664 um\ :sup:`2`; the
+repair buffers, with 582 ``sg13g2_buf_1`` hold cells (4,224 um\ :sup:`2`) among them, come
+out 798 um\ :sup:`2` below 1.0's.
