@@ -568,6 +568,11 @@ Setup after the ECO agreed within 1 ps on runs 22 and 27 and 4 ps on run 29, and
 whose budget counts from the mean register arrival that each tool finds on
 its own extraction.
 
+Run 33's GDS, drawn by ``scripts/gds_picture.py`` (macros, the routing
+layers and the supply grid, as for run 13):
+
+.. image:: routed_run33.png
+
 Run 33's area by stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
