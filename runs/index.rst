@@ -43,6 +43,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 31    1c0cb76     route + ECO  -0.225   -0.579   +0.047   0         0     648,102    `recovery_1_1.rst`
 32    e8771f5     global route -0.304   -2.959   +0.011   0         n/a   647,407    `recovery_1_1.rst`
 33    c0b24ef     sign-off     +0.0641  0        +0.0436  0         0     645,417    `recovery_1_1.rst`
+34    f17ba41     record       +0.0641  0        +0.0436  0         0     645,417    `recovery_1_1.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -70,4 +71,5 @@ stage, run 28 is the clock tree stage alone (its last version), and runs
 area is sign-off's cell area of the final layout, and run 28's that of its
 tree stage. Runs 30 to 32 are judged with the flow's extraction after the
 ECO (30, 31) or on the repaired global routes (32), and run 33 by
-``make signoff`` in its clone.
+``make signoff`` in its clone. Run 34 is ``make record`` from a fresh
+clone, which rebuilt run 33's layout.

@@ -601,3 +601,45 @@ from the RTL of 1.1. Against 1.0's final figures the shared ties save
 27,020, the clock tree 12,929 and the delay cells 10,664 um\ :sup:`2`; the
 repair buffers, with 582 ``sg13g2_buf_1`` hold cells (4,224 um\ :sup:`2`) among them, come
 out 798 um\ :sup:`2` below 1.0's.
+
+Run 34: the record
+------------------
+
+Run 34 is ``make record`` in a fresh clone of commit f17ba41, whose
+``views/`` hold run 33's abstract and timing models, at ``/work`` beside the
+lock and with an empty build folder: the whole flow, the views,
+``signoff run -j 8 signoff/arlon_cov.toml --record`` and then the floorplan
+check and the project's own checks, in one invocation of about 1 h 27 min
+(from its start to the last line of its log). It rebuilt run 33's
+layout: the same figures at every stage, and the committed views equal to
+the rebuilt ones. It ended::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 112 s
+    PASS  clocks       16 of 16 items passed, 223 s
+    PASS  drc          3 of 3 items passed, 1537 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 75 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS arlon_cov: 31 passed; not applicable: frozen, levels, record
+
+The floorplan check and every own check passed after it (``own-checks:
+PASS on the final design``), among them the lockstep run against 1.0's RTL
+from both starts, the scan shift simulation, the latencies and
+``make compare-views``: the abstract's outline, pins, layers, shapes,
+supply pattern and pin order equal release 1.0's, and the moved pin of its
+fault target was caught.
+
+Its figures, committed in ``runs/signoff.csv``: cell area 645,417 um\
+:sup:`2` (1.0: 704,991), workload power 57.85 mW (1.0: 70.85), setup
++0.0641 ns (1.0: +0.0614), hold +0.0436 ns (1.0: +0.0033), 38,160
+synthesized cells (1.0: 39,141). The clock network draws 7.81 mW. The
+mean register arrival of ``core_clk`` at the slow corner is 3.10 ns, and
+the spread of the port registers' arrivals 0.61 ns; the timing models
+carry both, and the integration notes give them with the release.
+
+What is left for release 1.1: ``make release`` from a fresh clone of the
+commit that holds this record (or a later one that changes documents
+only), the release notes, the README's targets table with a 1.0 column and
+the integration notes' clock, power and timing-model figures.

@@ -94,11 +94,15 @@ checks them. The candidate is run 33 (commit c0b24ef,
 clone read 645,417 um2 of cells, 57.85 mW at the workload, setup +0.0641 ns
 and hold +0.0436 ns, and its LEF abstract and pin order equal release 1.0's
 (`make compare-views`). `views/` now holds run 33's abstract and timing
-models; release 1.0's views are those of commit 95f9102. Still to do for
-1.1: `make record` from a fresh clone at the commit that holds these views
-(run 34, under way when this was written), then `make release` from a fresh
-clone, the release notes, the integration notes' figures and the targets
-table below with a 1.0 column.
+models; release 1.0's views are those of commit 95f9102. Run 34,
+`make record` from a fresh clone of commit f17ba41, rebuilt run 33's layout
+and views and ended `SIGNOFF PASS arlon_cov: 31 passed; not applicable:
+frozen, levels, record`, every 1.1 goal met, with its figures in
+`runs/signoff.csv`. Still to do for 1.1: `make release` from a fresh clone,
+the release notes, the integration notes' figures and the targets table
+below with a 1.0 column. Until then the table gives release 1.0's figures,
+and `runs/signoff.csv` holds run 34's, so a `make release` of release
+1.0's commit compares with the file of that commit.
 
 What 1.1 changed, each line of the analysis in the run record cited: the
 flow reads sign-off's Liberty and functional constraints (its timing of run
