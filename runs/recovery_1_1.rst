@@ -636,7 +636,7 @@ Its figures, committed in ``runs/signoff.csv``: cell area 645,417 um\
 +0.0641 ns (1.0: +0.0614), hold +0.0436 ns (1.0: +0.0033), 38,160
 synthesized cells (1.0: 39,141). The clock network draws 7.81 mW. The
 mean register arrival of ``core_clk`` at the slow corner is 3.10 ns, and
-the spread of the port registers' arrivals 0.61 ns; the timing models
+the spread of the port registers' arrivals 0.61 ns (1.0: 1.89 and 0.25 ns, run 13); the timing models
 carry both, and the integration notes give them with the release.
 
 What is left for release 1.1: ``make release`` from a fresh clone of the
