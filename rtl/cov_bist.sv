@@ -147,7 +147,8 @@ module cov_bist (
     end
 
     // Merge the group words and hold the result until the next read
-    always_ff @(posedge bist_clk or negedge rst_n) begin
+    // Clear the word on a clock edge, since it drives the port directly
+    always_ff @(posedge bist_clk) begin
         if (!rst_n) begin
             bist_rdata <= '0;
         end else if (read_valid[3]) begin

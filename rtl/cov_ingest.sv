@@ -48,6 +48,8 @@ module cov_ingest (
     localparam int SLOTS = 85;
 
     logic       enable_q;
+    logic [7:0] det_count_q;
+    logic [2:0] group_count_q;
     logic [2:0] beat;
     logic       frame_start_due;
     logic       first_of_frame;
@@ -82,7 +84,9 @@ module cov_ingest (
     assign queue_full = occupancy == 7'(SLOTS);
 
     // Hold a frame mark back while the sequencer still has the previous frame's counts to take
-    assign snap_tready = in_snapshot | (enable_q & ~queue_full & ~(mark_due & frame_valid));
+    // Close the port from the cycle in which the core enters reset, because the registers behind
+    // it clear only on the next edge.
+    assign snap_tready = rst_n & (in_snapshot | (enable_q & ~queue_full & ~(mark_due & frame_valid)));
 
     assign accept = snap_tvalid & snap_tready;
 
@@ -101,17 +105,24 @@ module cov_ingest (
     assign last_det = {1'b0, det_index} == det_applied - 8'd1;
     assign last_group = {1'b0, group_index} == group_applied - 3'd1;
 
-    // Settings
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Settings, with the counts registered beside the enable, so that a frame mark accepted under
+    // enable_q takes the counts that stood with that enable
+    // The registers behind snap_tready clear on a clock edge, so that the port never moves through
+    // a reset pin's clear arc.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             enable_q <= 1'b0;
+            det_count_q <= 8'd1;
+            group_count_q <= 3'd1;
         end else begin
             enable_q <= enable;
+            det_count_q <= det_count;
+            group_count_q <= group_count;
         end
     end
 
     // Alignment and beat position
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             aligned <= 1'b0;
             beat <= 3'd0;
@@ -125,7 +136,7 @@ module cov_ingest (
     end
 
     // Frame position
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_start_due <= 1'b0;
             first_of_frame <= 1'b0;
@@ -138,8 +149,8 @@ module cov_ingest (
             first_of_frame <= 1'b1;
             det_index <= 7'd0;
             group_index <= 2'd0;
-            det_applied <= det_count;
-            group_applied <= group_count;
+            det_applied <= det_count_q;
+            group_applied <= group_count_q;
         end else if (keep && first_beat) begin
             first_of_frame <= 1'b0;
         end else if (complete) begin
@@ -157,7 +168,7 @@ module cov_ingest (
     end
 
     // Counts hand-off, loaded when the frame's first snapshot is complete
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
             frame_det_count <= 8'd1;
@@ -184,7 +195,7 @@ module cov_ingest (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             occupancy <= 7'd0;
         end else if (complete && !slot_freed) begin

@@ -48,6 +48,8 @@ module cov_link_core (
     logic        req_seen;
     logic        fabric_active;
     logic        capture;
+    logic        take_settings;
+    logic        acknowledged;
     logic        enable_next;
     logic [4:0]  events;
     logic [4:0]  pending;
@@ -86,9 +88,22 @@ module cov_link_core (
         end
     end
 
+    // The fabric side may have loaded the held settings before this side's reset ended, so the
+    // first transfer after the reset carries only status and events. Its acknowledgement makes the
+    // fabric side start the next transfer, which loads the settings as they stand after the release.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acknowledged <= 1'b0;
+        end else if (capture) begin
+            acknowledged <= 1'b1;
+        end
+    end
+
+    assign take_settings = capture & acknowledged;
+
     // Take the settings under the synchronized req, and fall back to disabled while the
     // fabric side is in reset
-    assign enable_next = fabric_active & (capture ? hold_enable : enable);
+    assign enable_next = fabric_active & (take_settings ? hold_enable : enable);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -99,7 +114,7 @@ module cov_link_core (
             enable <= 1'b0;
             det_count <= 8'd1;
             group_count <= 3'd1;
-        end else if (capture) begin
+        end else if (take_settings) begin
             enable <= hold_enable;
             det_count <= hold_det_count;
             group_count <= hold_group_count;

@@ -66,7 +66,7 @@ module cov_output #(
 
     // Stream
     assign read_beats = (BEATS * 64)'(entry_image[read_pointer]);
-    assign mat_tvalid = entry_valid[read_pointer];
+    assign mat_tvalid = rst_n & entry_valid[read_pointer];
     assign mat_tdata = read_beats[beat];
     assign mat_tlast = beat == 3'(BEATS - 1);
     assign mat_tuser = {beat == 3'd0, entry_detection[read_pointer]};
@@ -75,7 +75,9 @@ module cov_output #(
     assign take_last = take & mat_tlast;
 
     // Pointers and beat count
-    always_ff @(posedge clk or negedge rst_n) begin
+    // These registers drive the stream's outputs, so they clear on a clock edge, and mat_tvalid falls
+    // in the cycle in which the core enters reset.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 2'b00;
             write_pointer <= 1'b0;

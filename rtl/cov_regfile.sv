@@ -147,10 +147,17 @@ module cov_regfile #(
         if (!rst_n) begin
             error <= '0;
             irq_status <= '0;
-            irq <= 1'b0;
         end else begin
             error <= (error & ~error_clear) | event_error;
             irq_status <= (irq_status & ~irq_status_clear) | irq_status_set;
+        end
+    end
+
+    // Clear the interrupt on a clock edge, since it drives the port directly
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            irq <= 1'b0;
+        end else begin
             irq <= |(irq_status & irq_enable);
         end
     end

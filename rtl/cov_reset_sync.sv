@@ -9,13 +9,11 @@ module cov_reset_sync (
 
     logic [1:0] stage;
 
-    // Assert asynchronously, release on the second edge
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            stage <= 2'b00;
-        end else begin
-            stage <= {stage[0], 1'b1};
-        end
+    // Sample the pin on two edges, in and out of reset alike
+    // The domain then enters reset on a clock edge, so that its outputs move only at moments that
+    // the block's timing covers, and never while a neighbour on the same clock samples them.
+    always_ff @(posedge clk) begin
+        stage <= {stage[0], rst_n_in};
     end
 
     // Bypass in test mode so that scan controls every reset pin

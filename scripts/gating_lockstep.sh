@@ -20,7 +20,7 @@ say() {
 }
 
 # Check the tools and the kit models
-for tool in verilator make git python3 perl timeout; do
+for tool in verilator make git python3 perl timeout patch; do
     command -v "$tool" > /dev/null 2>&1 || fail "$tool is not installed"
 done
 test -n "${PDK_ROOT:-}" || fail "PDK_ROOT is not set"
@@ -59,6 +59,12 @@ for file in $listed; do
     released="$released $out/released/$(basename "$file")"
 done
 
+# Apply the functional changes made since the release, so that only the clock gating differs
+reference_patch=$root/tests/lockstep_reference.patch
+test -f "$reference_patch" || fail "$reference_patch is missing"
+patch -s -d "$out/released" -p2 < "$reference_patch" || fail "$reference_patch does not apply to the RTL of $release"
+say "applied $(grep -c '^+++ ' "$reference_patch") files of functional changes from tests/lockstep_reference.patch"
+
 # Rename every released module, so that both copies link together
 names=$(sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $released | sort -u)
 test -n "$names" || fail "no module found in the released RTL"
@@ -86,7 +92,7 @@ failed=""
 for start in $starts; do
     case $start in
         zero) state="+verilator+rand+reset+0" ;;
-        ones) state="+verilator+rand+reset+1" ;;
+        ones) state="+verilator+rand+reset+1 +verilator+error+limit+1000" ;;
         random[0-9]*) state="+verilator+rand+reset+2 +verilator+seed+${start#random} +payload_with_valid +verilator+error+limit+1000" ;;
         *) fail "unknown start $start, use zero, ones or randomN" ;;
     esac
@@ -97,7 +103,8 @@ for start in $starts; do
     code=$?
     set -e
     grep -E "^LOCKSTEP|^gating_lockstep: .*edges compared|running:|done:" "$log" | sed "s/^/  $start: /"
-    # A random start may fire an assertion before the first reset edge, but none may fire after the release
+    # A random or all-ones start may fire an assertion before the synchronizers have taken the reset in, but none may
+    # fire after the release
     late=$(sed -n '/both resets released/,$p' "$log" | grep -c "%Error" || true)
     if [ "$late" -ne 0 ]; then
         echo "  $start: $late assertion(s) fired after the resets were released"
@@ -112,4 +119,4 @@ if [ -n "$failed" ]; then
     echo "LOCKSTEP FAIL: the copies differ or the run broke from the start(s):$failed"
     exit 1
 fi
-echo "LOCKSTEP PASS: the current RTL matches commit $release on every output from the start(s) $starts"
+echo "LOCKSTEP PASS: the current RTL matches commit $release with the functional changes on every output from the start(s) $starts"

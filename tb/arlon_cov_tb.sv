@@ -151,6 +151,26 @@ module arlon_cov_tb;
   bit    monitors_on = 1'b0;
   bit    core_reset_window = 1'b1;
   bit    fabric_reset_window = 1'b1;
+
+  // Reset pin levels at the last three rising edges of each clock, newest first. A domain enters reset on the second
+  // edge that samples its pin low, or at once in test mode, where the pin bypasses the synchronizer.
+  bit [2:0] core_pin_low = 3'b111;
+  bit [2:0] fabric_pin_low = 3'b111;
+
+  always @(posedge core_clk)
+    core_pin_low <= {core_pin_low[1:0], core_rst_n !== 1'b1};
+
+  always @(posedge fabric_clk)
+    fabric_pin_low <= {fabric_pin_low[1:0], fabric_rst_n !== 1'b1};
+
+  // Set once a core reset has taken effect. The stimulus places each core reset between two beats, so the source
+  // offers nothing more until then.
+  bit    core_reset_entered = 1'b0;
+
+  // The core runs on until it enters reset, so the pin's first two cycles low are not yet reset
+  function automatic bit core_entering_reset();
+    return !test_mode && core_rst_n !== 1'b1 && !core_pin_low[1];
+  endfunction
   longint core_cycle = 0;
 
   function automatic void fail(input string message);
@@ -315,6 +335,25 @@ module arlon_cov_tb;
     end
   endfunction
 
+  // Check that port outputs move only in the time step of a rising edge of their own clock, also when a reset pin
+  // falls between edges. The test-mode bypass is left out, since there the pin clears the flops directly.
+  realtime core_edge_time = 0.0;
+  realtime fabric_edge_time = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge fabric_clk)
+    fabric_edge_time = $realtime;
+
+  always @(snap_tready or mat_tvalid or mat_tdata or mat_tlast or mat_tuser or bist_rdata)
+    if (monitors_on && !test_mode && $realtime != core_edge_time)
+      fail("a core_clk port output moved between clock edges");
+
+  always @(ahb_hreadyout or ahb_hrdata or irq)
+    if (monitors_on && !test_mode && $realtime != fabric_edge_time)
+      fail("a fabric_clk port output moved between clock edges");
+
   // Outputs are sampled at the falling edge, where they hold the values that the next rising edge takes.
   always @(negedge core_clk) begin
     logic [79:0] entry;
@@ -331,7 +370,7 @@ module arlon_cov_tb;
 
     if (monitors_on) begin
       // outputs held low in core reset
-      if (core_reset_window) begin
+      if (core_reset_window && !core_entering_reset()) begin
         if (snap_tready !== 1'b0)
           fail("snap_tready high in core reset");
         if (mat_tvalid !== 1'b0)
@@ -489,12 +528,12 @@ module arlon_cov_tb;
 
   assign ahb_hready = ahb_data_phase ? ahb_hreadyout : ahb_hready_other;
 
-  // The register file is in reset on every fabric_clk edge with fabric_rst_n low and, through the synchronizer, on
-  // the first two edges after it rises.
+  // The register file is in reset on the fabric_clk edges after the synchronizer has sampled fabric_rst_n low twice,
+  // which also covers the first two edges after it rises. In test mode it follows the pin.
   function automatic bit register_file_in_reset();
-    if (fabric_rst_n !== 1'b1)
-      return 1'b1;
-    return !test_mode && fabric_edges_released < 2;
+    if (test_mode)
+      return fabric_rst_n !== 1'b1;
+    return fabric_pin_low[1];
   endfunction
 
   always @(negedge fabric_clk) begin
@@ -537,7 +576,7 @@ module arlon_cov_tb;
     if (monitors_on) begin
       if (ahb_hresp !== 1'b0)
         fail("ahb_hresp not OKAY");
-      if (fabric_reset_window && irq !== 1'b0)
+      if (fabric_reset_window && (test_mode ? fabric_pin_low[0] : fabric_pin_low[2]) && irq !== 1'b0)
         fail("irq high in fabric reset");
       if (!fabric_reset_window && irq_stable >= 3) begin
         if (irq_enable_shadow == 3'b0 && irq !== 1'b0)
@@ -1029,9 +1068,11 @@ module arlon_cov_tb;
           activity();
           if (argument[7:4] != 0)
             cut_matrix(int'(argument[7:4]));
+          core_reset_entered = 1'b0;
           fork
             core_reset_sequence(int'(data), argument[0]);
           join_none
+          wait (core_reset_entered);
         end
         OP_FABRIC_RESET: begin
           activity();
@@ -1188,8 +1229,11 @@ module arlon_cov_tb;
     end
     core_rst_n <= 1'b0;
     core_reset_window <= 1'b1;
+
+    // Wait until the core is in reset and the BIST read word has cleared
+    repeat (test_mode ? 1 : 3) @(posedge core_step);
     bist_blocked = 1'b1;
-    @(posedge core_step);
+    core_reset_entered = 1'b1;
     while (expect_memory[expect_index][79:76] != EXPECT_MARKER)
       expect_advance();
     expect_advance();
@@ -1641,6 +1685,7 @@ module arlon_cov_tb;
     $display("[%0.1f ns] bist: accesses in core reset and in the first cycle after it", $realtime);
     core_rst_n <= 1'b0;
     core_reset_window <= 1'b1;
+    repeat (test_mode ? 1 : 3) @(posedge core_step);
     bist_blocked = 1'b1;
     for (int n = 0; n < 6; n++)
       bist_access(n % 8, 1'b1, 1'b0, 1'b0, 41, 32'hBAD0_0000 | n);
