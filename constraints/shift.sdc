@@ -19,7 +19,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Shift with the reset synchronizers bypassed, so the reset pins drive every flop directly
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its 16 ns budget is timed to every scan flop and clock gate, rising
+# into shift and falling before a capture edge.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

@@ -11,13 +11,11 @@ set queue_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set partial_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Read the libraries at the slow and fast corners
-# The standard cells come from the flow platform's Liberty, which is what sign-off reads. The
-# kit's own copy is a later revision whose cells are slower. On run 13's final layout it read
-# setup 0.181 ns and hold 0.024 ns worse than sign-off, so every repair stage worked against a
-# deficit that sign-off does not see.
+# The standard cells come from the kit's Liberty, the revision that sign-off reads. The flow
+# platform keeps an older copy whose cells are faster, and repair against it leaves setup short.
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master [list $queue_master $partial_master] {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -36,19 +34,10 @@ proc read_views {} {
 # Repair times exactly the functional mode that sign-off times, with scan_en and test_mode at 0.
 # The scan data pins keep their hold checks there, since the kit's checks on SCD carry no
 # condition on SCE, so the chains are repaired for hold in this mode as well.
-# In scan shift the reset pins drive the flops directly, and sign-off times their removal there
-# from an input delay of 0 ns at the mean register arrival. The functional constraints leave hold
-# from the reset pins untimed, and run 9 missed that removal at the fast corner by 0.010 ns on the
-# first stage of the core reset synchronizer. The flow therefore asks for 0.2 ns from each reset
-# pin to any flop's reset pin: the latest register arrival lies 0.10 ns after the mean, the shift
-# mode's uncertainty is 0.05 ns, the kit's removal times at the fast corner are negative, and
-# 0.05 ns is margin for extraction. Without the reset pins as its end, the bound also ended at the
-# bypass multiplexers, whose outputs are constant in this mode, as a hold miss of 0.15 ns that
-# sign-off does not have. The rest of the shift mode is timed by make shift-check.
+# The reset pins reach only the first stage of their synchronizers in this mode. In scan shift they
+# drive every flop through the bypass, and make shift-check times that mode.
 proc read_flow_constraints {} {
     read_sdc $::env(FUNC_SDC)
-    unset_path_exceptions -hold -from [get_ports {core_rst_n fabric_rst_n}]
-    set_min_delay 0.2 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [all_registers -async_pins]
 }
 
 # Set wire parasitics for estimates

@@ -6,8 +6,8 @@ set top arlon_cov
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Map to the flow platform's Liberty, which sign-off and the later stages read
-set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Map to the kit's Liberty, which sign-off and the later stages read
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_libs [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]

@@ -42,7 +42,7 @@ foreach name {AREA_BUILD AREA_OUT FLOW_HOME} {
 set build $::env(AREA_BUILD)
 set out $::env(AREA_OUT)
 set top arlon_cov
-set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stages {
     repaired place/repaired.odb
     placed place/placed.odb

@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 
 # Report setup and recovery at the slow corner, hold and removal at both
 # The flow repairs in the functional mode only, so this is where the shift mode's own paths are
-# seen before sign-off: the reset bypass, the reset pins' removal and scan_en.
+# seen before sign-off: the scan chains, the reset bypass with the reset pins' removal, and scan_en
+# rising and falling at its input budget into every scan enable and clock gate test enable.
 set failed 0
 foreach {corner kind} {slow max slow min fast max fast min} {
     set slack [worst_slack -$kind -corner $corner]
