@@ -6,14 +6,8 @@ ECO_DB := $(BUILD)/route/eco.odb
 FINAL_DB := $(BUILD)/route/final.odb
 FINAL_DIR := $(BUILD)/final
 
-# The library ECO's build folder, laid out like the one above, and its final database
-ECO_BUILD := $(BUILD)/library_eco
-LIBRARY_ECO_DB := $(ECO_BUILD)/route/eco.odb
-RELEASE_DB := $(ECO_BUILD)/route/final.odb
-RELEASE_DIR := $(ECO_BUILD)/final
-KIT_SESSION := eco/with_kit_liberty.tcl
-FINAL_GDS := $(RELEASE_DIR)/$(TOP).gds
-MODELS := $(RELEASE_DIR)/$(TOP)_slow.lib $(RELEASE_DIR)/$(TOP)_fast.lib
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+MODELS := $(FINAL_DIR)/$(TOP)_slow.lib $(FINAL_DIR)/$(TOP)_fast.lib
 
 KLAYOUT := klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -26,7 +20,7 @@ KIT_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MA
 .PHONY: cts route eco finish models gds views hand-off clock-report port-budgets load-compare power-sources signoff record release
 
 # Every later stage runs OpenROAD on 8 threads
-$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) $(LIBRARY_ECO_DB) $(RELEASE_DB) $(MODELS): export FLOW_THREADS = 8
+$(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(FINAL_DB) $(MODELS): export FLOW_THREADS = 8
 
 $(STAMPS)/cts.sum: FORCE | $(PLACED_DB)
 	$(call stamp,$(PLACED_DB) flow/setup.tcl flow/repair.tcl flow/cts.tcl $(FUNC_SDC))
@@ -80,81 +74,16 @@ $(FINAL_DB): $(STAMPS)/finish.sum
 # Views that the finish stage writes beside the database
 $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef: $(FINAL_DB) ;
 
-# Library ECO: release 1.1's final database repaired at the kit's Liberty 0.1.4
-# The stages above are release 1.1's and stay as they are, so that they rebuild its database. The ECO
-# works in a build folder of its own, and every later target reads its result. Flow scripts that
-# read the platform's Liberty run inside eco/with_kit_liberty.tcl.
-
-$(STAMPS)/library_eco.sum: FORCE | $(FINAL_DB)
-	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef eco/setup.tcl eco/library_update.tcl eco/extract.tcl \
-		flow/setup.tcl flow/repair.tcl flow/parasitics.tcl $(FUNC_SDC))
-$(STAMPS)/library_finish.sum: FORCE | $(LIBRARY_ECO_DB)
-	$(call stamp,$(LIBRARY_ECO_DB) eco/setup.tcl $(KIT_SESSION) eco/final_timing.tcl flow/setup.tcl flow/finish.tcl flow/parasitics.tcl $(FUNC_SDC))
-
-.PHONY: library-eco library-finish library-shift-check eco-analysis eco-picture
-library-eco: $(LIBRARY_ECO_DB)
-$(LIBRARY_ECO_DB): $(STAMPS)/library_eco.sum
-	@mkdir -p $(LOGS) $(ECO_BUILD)
-	BUILD_DIR=$(ECO_BUILD) ECO_START=$(FINAL_DB) ECO_SPEF_DIR=$(FINAL_DIR) \
-		$(OPENROAD) -log $(LOGS)/library_eco.log eco/library_update.tcl > /dev/null || { grep '^eco:' $(LOGS)/library_eco.log; exit 1; }
-	@! grep -E $(SDC_MISMATCH) $(LOGS)/library_eco.log
-	@grep '^eco:' $(LOGS)/library_eco.log
-
-# Final database, views and parasitics of the ECO, then its shift mode
-library-finish: $(RELEASE_DB)
-$(RELEASE_DB): $(STAMPS)/library_finish.sum
-	BUILD_DIR=$(ECO_BUILD) KIT_SCRIPT=flow/finish.tcl $(OPENROAD) -log $(LOGS)/library_finish.log $(KIT_SESSION) > /dev/null
-	@grep '^finish:' $(LOGS)/library_finish.log
-	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(LOGS)/library_final_timing.log eco/final_timing.tcl > /dev/null
-	@! grep -E $(SDC_MISMATCH) $(LOGS)/library_final_timing.log
-	@grep '^final:' $(LOGS)/library_final_timing.log
-	$(MAKE) library-shift-check || { rm -f $@; exit 1; }
-library-shift-check:
-	SHIFT_DB=$(RELEASE_DB) SHIFT_SPEF_DIR=$(RELEASE_DIR) SHIFT_SDC=$(SHIFT_SDC) SHIFT_REPORT=$(ECO_BUILD)/route/shift_hold.rpt \
-		KIT_SCRIPT=scripts/shift_check.tcl $(OPENROAD) -log $(LOGS)/library_shift_check.log $(KIT_SESSION) > /dev/null \
-		|| { grep '^shift:' $(LOGS)/library_shift_check.log; exit 1; }
-	@! grep -E $(SDC_MISMATCH) $(LOGS)/library_shift_check.log
-	@grep '^shift:' $(LOGS)/library_shift_check.log
-$(RELEASE_DIR)/$(TOP).v $(RELEASE_DIR)/$(TOP).def $(RELEASE_DIR)/$(TOP).lef $(RELEASE_DIR)/slow.spef $(RELEASE_DIR)/fast.spef: $(RELEASE_DB) ;
-
-# Where the library ECO's cells went: added red, resized blue, moved green
-ECO_PICTURE := $(ECO_BUILD)/eco_cells.png
-eco-picture: $(ECO_PICTURE)
-$(ECO_PICTURE): $(FINAL_DIR)/$(TOP).def $(RELEASE_DIR)/$(TOP).def scripts/eco_picture.py
-	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd start=$(FINAL_DIR)/$(TOP).def -rd eco=$(RELEASE_DIR)/$(TOP).def \
-		-rd lefs="$(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)" -rd png=$@
-
-# Release 1.1's final layout at both revisions of the standard-cell Liberty, ahead of any ECO change
-# Endpoint counts by unit, the ten worst setup and hold paths arc by arc, sign-off's timing and power
-# with the locked limits on the 1.1 layout (its failure is the finding, so it does not stop the
-# target), and that power by unit. The link lets the power split find the 1.1 netlist.
-ANALYSIS_DIR := $(ECO_BUILD)/analysis
-eco-analysis: $(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
-	@mkdir -p $(ANALYSIS_DIR) $(LOGS)
-	rm -f $(ANALYSIS_DIR)/worst_pairs.txt
-	for revision in 0.1.4 0.1.3; do \
-		ANALYSIS_REVISION=$$revision ANALYSIS_DIR=$(ANALYSIS_DIR) $(OPENROAD) -threads 4 -log $(LOGS)/analysis_$$revision.log \
-			eco/analysis.tcl > /dev/null || exit 1; \
-		grep '^analysis:' $(LOGS)/analysis_$$revision.log; \
-	done
-	python3 eco/arc_changes.py $(ANALYSIS_DIR)/worst_paths_0.1.3.rpt $(ANALYSIS_DIR)/worst_paths_0.1.4.rpt 3 > $(ANALYSIS_DIR)/arcs.txt
-	@cat $(ANALYSIS_DIR)/arcs.txt
-	signoff run -j 4 signoff/$(TOP).toml --only timing,power --out $(ANALYSIS_DIR)/signoff/$(TOP) > $(LOGS)/analysis_signoff.log || true
-	@cat $(LOGS)/analysis_signoff.log
-	@grep -q '^SIGNOFF ' $(LOGS)/analysis_signoff.log && test -s $(ANALYSIS_DIR)/signoff/$(TOP)/report.json
-	ln -sfn ../.. $(ANALYSIS_DIR)/$(TOP)
-	python3 scripts/enable_duty.py $(ANALYSIS_DIR)/duty --release $(ANALYSIS_DIR)
-
 # Liberty models, one session a corner
 models: $(MODELS)
-$(RELEASE_DIR)/$(TOP)_%.lib: $(RELEASE_DB) flow/timing_model.tcl $(FUNC_SDC)
-	BUILD_DIR=$(ECO_BUILD) MODEL_CORNER=$* $(OPENROAD) -log $(LOGS)/model_$*.log flow/timing_model.tcl > /dev/null
+$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DB) flow/timing_model.tcl $(FUNC_SDC)
+	MODEL_CORNER=$* $(OPENROAD) -log $(LOGS)/model_$*.log flow/timing_model.tcl > /dev/null
 	@grep '^model:' $(LOGS)/model_$*.log
 
 # GDS streamed from the DEF with the kit's cell layouts
 gds: $(FINAL_GDS)
-$(FINAL_GDS): $(RELEASE_DB) scripts/stream_gds.py
-	$(KLAYOUT) -b -r scripts/stream_gds.py -rd in_def=$(RELEASE_DIR)/$(TOP).def -rd out_gds=$@ -rd top=$(TOP) \
+$(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
+	$(KLAYOUT) -b -r scripts/stream_gds.py -rd in_def=$(FINAL_DIR)/$(TOP).def -rd out_gds=$@ -rd top=$(TOP) \
 		-rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 	@grep '^stream: written' $(LOGS)/gds.log
@@ -162,7 +91,7 @@ $(FINAL_GDS): $(RELEASE_DB) scripts/stream_gds.py
 # Hand-off views in one folder, with each mode's constraints written out as numbers
 # The abstract and both models are headed with a line that names their generator, as the
 # repository's views folder holds them; sign-off's rebuilt check compares the two.
-VIEWS_DIR := $(ECO_BUILD)/views
+VIEWS_DIR := $(BUILD)/views
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .pins)
 VIEW_HEADED := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib)
 VIEW_FILES := $(VIEW_COPIES) $(VIEW_HEADED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
@@ -170,30 +99,30 @@ VIEW_FILES := $(VIEW_COPIES) $(VIEW_HEADED) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEW
 views: $(FINAL_GDS) $(MODELS) $(VIEW_FILES)
 	@echo "views: $(VIEWS_DIR)"; cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES))
 
-$(RELEASE_DIR)/$(TOP).pins: $(RELEASE_DB) ;
-$(VIEW_COPIES): $(VIEWS_DIR)/%: $(RELEASE_DIR)/%
+$(FINAL_DIR)/$(TOP).pins: $(FINAL_DB) ;
+$(VIEW_COPIES): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/$(TOP)_%.spef: $(RELEASE_DIR)/%.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/$(TOP).lef: $(RELEASE_DIR)/$(TOP).lef $(RELEASE_DIR)/$(TOP).def scripts/lef_antenna.py
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def scripts/lef_antenna.py
 	@mkdir -p $(@D)
-	python3 scripts/lef_antenna.py $< $(RELEASE_DIR)/$(TOP).def \
+	python3 scripts/lef_antenna.py $< $(FINAL_DIR)/$(TOP).def \
 		'# $(TOP) LEF abstract, generated by make views from flow/finish.tcl, with pin antenna areas from scripts/lef_antenna.py' \
 		$(KIT_LEFS) > $@.new
 	mv $@.new $@
-$(VIEWS_DIR)/$(TOP)_slow.lib: $(RELEASE_DIR)/$(TOP)_slow.lib
+$(VIEWS_DIR)/$(TOP)_slow.lib: $(FINAL_DIR)/$(TOP)_slow.lib
 	@mkdir -p $(@D)
 	{ echo '/* $(TOP) timing model at 1.08 V and 125 C, generated by make views from flow/timing_model.tcl */'; cat $<; } > $@
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(RELEASE_DIR)/$(TOP)_fast.lib
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(FINAL_DIR)/$(TOP)_fast.lib
 	@mkdir -p $(@D)
 	{ echo '/* $(TOP) timing model at 1.32 V and -40 C (SRAMs at -55 C), generated by make views from flow/timing_model.tcl */'; cat $<; } > $@
 
 # The constraints are read on the final design after its parasitics, as sign-off reads them
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(RELEASE_DB) $(RELEASE_DIR)/slow.spef $(RELEASE_DIR)/fast.spef constraints/%.sdc scripts/write_views.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef constraints/%.sdc scripts/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	BUILD_DIR=$(ECO_BUILD) VIEW_MODE=$* KIT_SCRIPT=scripts/write_views.tcl $(OPENROAD) -log $(LOGS)/views_$*.log $(KIT_SESSION) > /dev/null
+	VIEW_MODE=$* $(OPENROAD) -log $(LOGS)/views_$*.log scripts/write_views.tcl > /dev/null
 	@! grep -E $(SDC_MISMATCH) $(LOGS)/views_$*.log
 	@grep '^views:' $(LOGS)/views_$*.log
 
@@ -211,10 +140,10 @@ $(HAND_OFF): $(HAND_OFF_DIR)/%: $(VIEWS_DIR)/%
 	cp $< $@
 
 # Clock arrival at the port registers and the banks, at both corners
-CLOCK_REPORT := $(RELEASE_DIR)/clock_report.txt
-$(CLOCK_REPORT): $(RELEASE_DB) $(RELEASE_DIR)/slow.spef $(RELEASE_DIR)/fast.spef scripts/clock_report.tcl
+CLOCK_REPORT := $(FINAL_DIR)/clock_report.txt
+$(CLOCK_REPORT): $(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef scripts/clock_report.tcl
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(ECO_BUILD) KIT_SCRIPT=scripts/clock_report.tcl $(OPENROAD) -log $(LOGS)/clock_report.log $(KIT_SESSION) > /dev/null \
+	$(OPENROAD) -log $(LOGS)/clock_report.log scripts/clock_report.tcl > /dev/null \
 		|| { grep '^clock:\|ERROR\|Error' $(LOGS)/clock_report.log; exit 1; }
 	grep '^clock:' $(LOGS)/clock_report.log > $@
 clock-report: $(CLOCK_REPORT)
@@ -223,7 +152,7 @@ clock-report: $(CLOCK_REPORT)
 # Ports whose model arcs leave the neighbour less than the budget, counted from the clock pin, from the
 # models' clock tree and from the mean register arrival of the clock report
 port-budgets: $(MODELS) $(CLOCK_REPORT)
-	python3 scripts/port_budgets.py --arrivals $(CLOCK_REPORT) $(MODELS) signoff/$(TOP).limits.toml doc/spec.rst $(RELEASE_DIR)/$(TOP).pins
+	python3 scripts/port_budgets.py --arrivals $(CLOCK_REPORT) $(MODELS) signoff/$(TOP).limits.toml doc/spec.rst $(FINAL_DIR)/$(TOP).pins
 
 # Estimated against extracted load of the heavy nets on the routed design
 load-compare: $(ROUTED_DB)
@@ -239,15 +168,15 @@ slack-compare: $(ROUTED_DB)
 	@grep '^compare:' $(LOGS)/slack_compare.log | tail -3
 
 # Feed points where the chip's TopMetal2 straps cross the block's supply pins, for [power] sources
-power-sources: $(RELEASE_DB)
-	POWER_DB=$(RELEASE_DB) POWER_SOURCES=$(RELEASE_DIR)/power_sources.toml $(OPENROAD) -log $(LOGS)/power_sources.log scripts/power_sources.tcl > /dev/null
+power-sources: $(FINAL_DB)
+	POWER_DB=$(FINAL_DB) POWER_SOURCES=$(FINAL_DIR)/power_sources.toml $(OPENROAD) -log $(LOGS)/power_sources.log scripts/power_sources.tcl > /dev/null
 	@grep '^sources:' $(LOGS)/power_sources.log
 
 # Whole sign-off from a clean checkout, then the project's own checks on the final design
 # The own checks run even when sign-off or one of them fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 signoff: views
-	status=0; signoff run -j 8 signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run -j 8 signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-floorplan own-checks CHECK_STAGE=final || status=1; \
 	exit $$status
 

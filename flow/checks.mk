@@ -6,15 +6,15 @@ LOGS ?= $(BUILD)/logs
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 OPENROAD ?= openroad -exit -no_init
 CHECKS_DIR := $(BUILD)/checks
-RELEASE_DB ?= $(BUILD)/library_eco/route/final.odb
-RELEASE_DIR ?= $(BUILD)/library_eco/final
-VIEWS_DIR ?= $(BUILD)/library_eco/views
+FINAL_DB ?= $(BUILD)/route/final.odb
+FINAL_DIR ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
 
-# Check the library ECO's final design once it exists, else the placed one (CHECK_STAGE=placed or final to choose)
-CHECK_STAGE ?= $(if $(and $(wildcard $(RELEASE_DIR)/$(TOP).v),$(wildcard $(RELEASE_DB))),final,placed)
+# Check the final design once it exists, else the placed one (CHECK_STAGE=placed or final to choose)
+CHECK_STAGE ?= $(if $(and $(wildcard $(FINAL_DIR)/$(TOP).v),$(wildcard $(FINAL_DB))),final,placed)
 ifeq ($(CHECK_STAGE),final)
-CHECK_NETLIST := $(RELEASE_DIR)/$(TOP).v
-CHECK_DB := $(RELEASE_DB)
+CHECK_NETLIST := $(FINAL_DIR)/$(TOP).v
+CHECK_DB := $(FINAL_DB)
 else
 CHECK_NETLIST := $(CHECKS_DIR)/placed.v
 CHECK_DB := $(BUILD)/place/placed.odb

@@ -64,14 +64,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its two-flop synchronizer"
+reason = "core reset pin, sampled by its two-flop synchronizer, which takes the core in and out of reset on core_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.stage"]
 modes = ["func"]
-reason = "fabric reset pin, asserted asynchronously and released through its two-flop synchronizer"
+reason = "fabric reset pin, sampled by its two-flop synchronizer, which takes the register side in and out of reset on fabric_clk edges"
 
 [[crossing]]
 scheme = "reset"
