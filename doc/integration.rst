@@ -190,29 +190,41 @@ account for the lead at the chip level, because no port arc reaches a macro.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You can
-assert either at any time, with or without its clock running, and either one
-alone while the other domain runs. The block releases each on the second edge
-of its own clock after the pin rises, so the clock must run for the release to
-take effect. No order between the two resets is required. The wire from each
-reset pin to its synchronizer is held to 3.0 ns in the functional mode.
+``core_rst_n`` and ``fabric_rst_n`` are active low, and each is sampled by a
+two-flop synchronizer on its own clock. You can change either pin at any time,
+from any source, and assert either one alone while the other domain runs. Its
+domain enters reset on the second edge of its own clock after the pin falls
+and leaves it on the second edge after the pin rises, so the clock must run
+for a reset to take effect. No order between the two resets is required. The
+wire from each reset pin to its synchronizer is held to 3.0 ns in the
+functional mode.
 
+Every stream, AHB, interrupt and BIST output changes on a rising edge of its
+own clock when a reset starts or ends, through paths that the block's timing
+and its models cover, so the AHB master, the other slaves on the bus, the
+detection stage and the angle solver can keep running through either reset.
 While the logic behind a port is in reset, the port accepts no transfer:
 
-* Core reset. ``snap_tready`` and ``mat_tvalid`` are low and BIST accesses are
-  ignored. A snapshot cut by the reset is dropped, and the block waits for the
-  next frame mark, so the detection stage must restart with a frame. The block
-  takes its settings back from the registers by itself within 40
-  ``fabric_clk`` plus 40 ``core_clk`` cycles after the release.
+* Core reset. Both streams and the BIST port work as usual on the two edges
+  that sample ``core_rst_n`` low. From the edge on which the core enters reset
+  ``snap_tready`` and ``mat_tvalid`` are low and BIST accesses are ignored. A
+  snapshot cut by the reset is dropped, and the block waits for the next frame
+  mark, so the detection stage must restart with a frame. The block takes its
+  settings back from the registers by itself within 40 ``fabric_clk`` plus 40
+  ``core_clk`` cycles after the release, including any register write made
+  while only the core was in reset.
 * Fabric reset. The registers return to their reset values, and the core
   finishes the snapshots it holds and then stalls the west stream at a
   snapshot boundary, keeping its place in the frame. You must write the
   counts and CTRL.ENABLE again to restart it, and the frame then goes on. A
-  transfer whose address phase the block takes while its registers are in
-  reset (one in the first cycle after ``fabric_rst_n`` rises, or one from a
-  master that is not in reset) waits with ``ahb_hreadyout`` low until the
-  registers are out of reset, and is then served. ``ahb_hready`` must be high
-  at least once while ``fabric_rst_n`` is low, as on any AHB-Lite bus.
+  transfer whose data phase ends before the register file enters reset
+  completes as usual. One whose data phase falls while the registers are in
+  reset (its address phase taken just before the reset, during it, in the
+  first cycle after ``fabric_rst_n`` rises, or from a master that is not in
+  reset) waits with ``ahb_hreadyout`` low until the registers are out of
+  reset, and is then served against the reset values. ``ahb_hready`` must be
+  high at least once while the register file is in reset, as on any AHB-Lite
+  bus.
 * Matrix stream. A core reset can cut a matrix after any beat. The first beat
   of every matrix has ``mat_tuser[7]`` high: the angle solver must drop any
   beats it holds of an unfinished matrix when it sees that flag.
@@ -285,14 +297,16 @@ South, east of centre   ``scan_*`` (chains 0 to 6), ``test_mode``,          ``co
 South, east of centre   ``scan_in[7]``, ``scan_out[7]``                     ``fabric_clk`` 3.6          3.6
 ======================= =================================================== ============== ============ ============
 
-In the shift mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are
-held high, and every port of either clock has 16.0 ns outside the block for
-input and output alike, with 0 ns minimum.
+In the shift mode both clocks run at 40 ns, ``test_mode`` is held high, and
+every port of either clock has 16.0 ns outside the block for input and output
+alike, with 0 ns minimum. ``scan_en`` is timed there with that budget, rising
+into shift and falling before a capture edge.
 
 Setup uncertainty is 0.21 ns on ``core_clk``, 0.30 ns on ``fabric_clk`` and
 1.2 ns in shift, and hold uncertainty is 50 ps. Your side of each port must fit
 in the outside delay above at the slow corner, and must meet hold at the fast
-corner with the 0 ns minimum. The reset pins are not timed against a clock.
+corner with the 0 ns minimum. In the functional mode the reset pins are held
+only to the 3.0 ns wire bound above, since their synchronizers sample them.
 
 Liberty models against the budgets
 ----------------------------------

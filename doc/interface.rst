@@ -20,44 +20,61 @@ Port           Dir   Description
 ============== ===== ========================================================
 core_clk       in    Core clock, 140 MHz. Every port except ``ahb_*`` and
                      ``irq`` is timed on its rising edge.
-core_rst_n     in    Core reset, active low. Asserted asynchronously,
-                     released on the second ``core_clk`` edge after it rises.
+core_rst_n     in    Core reset, active low, sampled on ``core_clk``. The
+                     core enters reset on the second rising edge after it
+                     falls and leaves it on the second edge after it rises.
 fabric_clk     in    Register clock, 100 MHz, asynchronous to ``core_clk``.
-fabric_rst_n   in    Register reset, active low. Asserted asynchronously,
-                     released on the second ``fabric_clk`` edge after it
-                     rises.
+fabric_rst_n   in    Register reset, active low, sampled on
+                     ``fabric_clk``. The register side enters reset on the
+                     second rising edge after it falls and leaves it on the
+                     second edge after it rises.
 ============== ===== ========================================================
 
-Each clock domain can be reset alone, with the other one running.
+Each clock domain can be reset alone, with the other one running. A reset
+pin may change at any time, and its domain takes the change on the edges of
+its own clock, so a reset acts only while that clock runs. The stream, AHB,
+interrupt and BIST outputs change on a rising edge of their own clock, through
+paths that the block's timing covers, when a reset starts or ends, so a
+neighbour that keeps running through the reset never samples them in
+transition. With ``test_mode`` high each pin bypasses its synchronizer and
+acts at once.
 
 A core reset clears the queue, the window reader, the sequencer, the
 accumulators, the output buffer, the core's copy of the settings and the
-event counters. While it lasts, and until the release has passed the
-synchronizer, ``snap_tready`` and ``mat_tvalid`` are low. After it the ingest
-drops beats until the next frame mark, and the core is disabled until the
-next settings transfer from the register side (at most 40 ``core_clk`` plus
-40 ``fabric_clk`` cycles). The register side shows the reset as
+event counters. Both streams work as usual on the two edges that sample
+``core_rst_n`` low, and beats of an unfinished snapshot or matrix taken there
+are lost with the reset. ``snap_tready`` and ``mat_tvalid`` are low after the
+second of those edges, on which the core enters reset, until the second edge
+after ``core_rst_n`` rises. After the reset the ingest drops beats until
+the next frame mark, and the core is disabled until the settings come back
+from the register side, within 40 ``core_clk`` plus 40 ``fabric_clk`` cycles
+of the release. The register side shows the reset as
 ``STATUS.CORE_IN_RESET`` and sets ``IRQ_STATUS.CORE_RESET``.
 
 A core reset keeps nothing of the settings, and needs no register write to
-recover: the settings transfer repeats without pause (see the settings and
-status transfer below), so the next transfer after the reset brings the
-register values back to the core, and the ingest then waits for a frame mark.
-A core reset never changes a register value.
+recover. The settings transfer repeats without pause (see the settings and
+status transfer below). The core ignores the settings of the first transfer
+that it acknowledges after the reset, because the register side may have
+loaded them before the reset, and takes the register values from the next
+one, which loads them after the release. A register write made while only the
+core is in reset therefore reaches it. The ingest then waits for a frame
+mark. A core reset never changes a register value.
 
 A fabric reset clears every register to its reset value. The register file
-leaves reset on the second ``fabric_clk`` edge after ``fabric_rst_n`` rises.
-The AHB port's address-phase stage has no reset and samples every address
-phase, during the reset too. A transfer whose address phase the block takes
-while its register file is still in reset, such as one in the first cycle
-after ``fabric_rst_n`` rises, waits in its data phase with ``ahb_hreadyout``
-low until the register file has left reset, and is then served against the
-reset values, so no transfer completes while the registers are in reset and
-none is lost. The wait ends at most two ``fabric_clk`` cycles after
-``fabric_rst_n`` rises. With ``test_mode`` high the register file follows the
-pin without the synchronizer, so no wait occurs. With no such transfer,
-``ahb_hreadyout`` is high during the reset. ``ahb_hready`` must be high at least once while ``fabric_rst_n`` is
-low, as it is on any AHB-Lite bus whose slaves all drive ``HREADYOUT`` high in
+enters reset on the second ``fabric_clk`` edge after ``fabric_rst_n`` falls
+and leaves it on the second edge after ``fabric_rst_n`` rises. The AHB port's
+address-phase stage has no reset and samples every address phase, during the
+reset too. A transfer whose data phase ends before the register file enters
+reset completes as usual. A transfer whose data phase falls while the
+register file is in reset, whether its address phase was taken before the
+reset or during it, waits with ``ahb_hreadyout`` low until the register file
+has left reset, and is then served against the reset values, so no transfer
+completes while the registers are in reset and none is lost. The wait ends
+at most two ``fabric_clk`` cycles after ``fabric_rst_n`` rises. With
+``test_mode`` high the register file follows the pin without the
+synchronizer. With no such transfer, ``ahb_hreadyout`` is high during the
+reset. ``ahb_hready`` must be high at least once while the register file is
+in reset, as it is on any AHB-Lite bus whose slaves all drive ``HREADYOUT`` high in
 reset; that edge clears the stage's power-up state.
 
 The core sees the fabric reset through a synchronizer and treats the block as
@@ -107,9 +124,10 @@ A frame is ``GROUP_COUNT`` chirp groups of ``DET_COUNT`` snapshots each, in
 this order: the snapshots of detections 0 to ``DET_COUNT`` - 1 of group 0,
 then those of group 1, and so on. The detection index of a snapshot is its
 position within its group. The counts are taken from the ``DET_COUNT`` and
-``GROUP_COUNT`` registers at the moment the frame mark is accepted, and hold
-for the whole frame. A register write during a frame only affects later
-frames.
+``GROUP_COUNT`` registers at the moment the frame mark is accepted, as the
+core holds them together with the ``CTRL.ENABLE`` under which it accepts the
+mark, and hold for the whole frame. A register write during a frame only
+affects later frames.
 
 The frame that follows the last snapshot of a frame must start with a frame
 mark. Gaps (``snap_tvalid`` low) are allowed anywhere.
@@ -280,12 +298,20 @@ ahb_hwrite     in    Write
 ahb_hsize      in    [2:0] not decoded
 ahb_hwdata     in    [31:0] write data, in the data phase
 ahb_hready     in    Previous transfer complete
-ahb_hreadyout  out   High, except in the data phase of a transfer taken
-                     while the register file is in reset
+ahb_hreadyout  out   High, except while a transfer's data phase falls in a
+                     register file reset (see Clocks and resets). A data
+                     phase under way when ``fabric_rst_n`` falls ends as
+                     usual if it ends before the register file enters reset.
+                     Otherwise this output falls on the entering edge, and
+                     the transfer waits and is served against the reset
+                     values after the release.
 ahb_hresp      out   Always low (OKAY)
-ahb_hrdata     out   [31:0] read data, in the data phase
+ahb_hrdata     out   [31:0] read data, in the data phase, and 0 while a
+                     transfer waits for the end of a reset
 irq            out   Interrupt, high while any bit of IRQ_STATUS and
-                     IRQ_ENABLE are both set. Registered on ``fabric_clk``.
+                     IRQ_ENABLE are both set. Registered on ``fabric_clk``,
+                     and low from the edge after the register file enters
+                     reset.
 ============== ===== ========================================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
@@ -388,12 +414,15 @@ scan_en        in    Scan shift enable; also the clock gates' test enable
 scan_in        in    [7:0] chain inputs. Chains 0 to 6 are on ``core_clk``,
                      chain 7 on ``fabric_clk``.
 scan_out       out   [7:0] chain outputs, low in the RTL before scan
-                     insertion
+                     insertion. In functional use each follows its chain's
+                     last flop, which a reset clears just after the
+                     entering edge, and nothing samples it.
 test_mode      in    Bypasses the reset synchronizers, so that each reset
                      port drives its flops directly. Low in functional use.
 ============== ===== ========================================================
 
-In scan shift both clocks run at 25 MHz.
+In scan shift both clocks run at 25 MHz. ``scan_en`` is timed with its 16 ns
+budget in that mode, rising into shift and falling before a capture edge.
 
 South: memory BIST
 ------------------
@@ -429,8 +458,9 @@ edge n.
 ``bist_we`` and ``bist_re`` together are not allowed. The read word is then
 undefined, and on a partial bank the write may not take place.
 
-``bist_rdata`` is 0 after a core reset. BIST accesses sampled during a core
-reset are ignored.
+``bist_rdata`` clears on the edge after the core enters reset and stays 0
+until a read after the reset replaces the word. BIST accesses sampled while
+the core is in reset are ignored.
 
 While ``bist_en`` is high the selected macro serves only the BIST port.
 Functional reads and writes to it are lost, so BIST must be used with the

@@ -70,6 +70,15 @@ a643142      Each BIST group loads only accesses to its own pair. Run 9's
 1fde22a      The BIST pin registers return to the free clock and the BIST
              gate follows their select. The first layout trial of 44a7e00
              missed setup by 0.52 ns from ``bist_en`` to that gate.
+8ea684e      The core ignores the settings of its first transfer after a core
+             reset, the ingest takes the frame counts registered beside its
+             enable, and both resets are taken on clock edges with the
+             port-driving registers cleared on an edge. Directed bench cases
+             ran frames with counts that never stood in the registers with
+             ENABLE = 1 (a write during a core reset, and a mark in the cycle
+             in which the core saw a fabric reset), and a reset pin reached
+             ``ahb_hreadyout``, ``ahb_hrdata`` and the stream outputs through
+             clear arcs that no timing covered.
 ============ =================================================================
 
 Function
@@ -250,7 +259,9 @@ travels with the snapshot to stage A and to the output buffer.
 
 Counts are applied per frame. A register write reaches the core's settings
 registers through the crossing, and these act as shadow counts. The ingest
-copies them into the working counts when it accepts a frame mark and keeps
+registers them beside its copy of the enable in every cycle, and copies that
+registered pair into the working counts when it accepts a frame mark, so a
+mark accepted under the enable takes the counts that stood with it. It keeps
 them for that frame (STATUS.DET_APPLIED and STATUS.GROUP_APPLIED). It passes them to the sequencer through a holding
 register with a valid flag, and the sequencer takes them when it starts the
 frame-start snapshot of that frame, restarting at group 0 and detection 0. A
@@ -327,6 +338,15 @@ four-phase request and acknowledge handshake that repeats without pause:
    into its registers, sets the ERROR and IRQ_STATUS bits of the delivered
    events and drops ``req``.
 #. The core side sees ``req`` low and drops ``ack``.
+
+``req`` stays high through a core reset, since only the fabric reset clears
+it, so the first transfer that the core acknowledges after its own reset may
+hold settings captured before that reset. The core side therefore takes only
+the status and events of that transfer and keeps its settings disabled. Its
+acknowledgement lets the fabric side start the next transfer, which captures
+the settings after the release, and the core takes those. The handshake's
+rules are unchanged: the held settings stay stable while sampled, and every
+event is delivered once.
 
 ``req`` and ``ack`` each cross through a two-flop synchronizer (``cov_sync``).
 Every other signal that crosses is held stable by the handshake and is
@@ -407,12 +427,27 @@ Status register (fabric) ``load``                                     10.0%
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
-asynchronously and released on the second edge of its own clock by a
-``cov_reset_sync``. Every flop of a domain uses that domain's synchronized
-reset, except the pass-through flops, which have no reset. Control flops
-(valid bits, pointers, counters, state) are reset. Wide datapath registers
-are not, and their contents are never used before a valid bit marks them.
+``core_rst_n`` and ``fabric_rst_n`` are active low. A ``cov_reset_sync``
+samples each pin on two edges of its own clock, so its domain enters reset on
+the second edge after the pin falls and leaves it on the second edge after
+the pin rises. Every flop of a domain uses that domain's synchronized reset,
+except the pass-through flops, which have no reset. Control flops (valid
+bits, pointers, counters, state) are reset. Wide datapath registers are not,
+and their contents are never used before a valid bit marks them.
+
+Most flops take the synchronized reset on their asynchronous clear, which
+then acts just after a clock edge. The registers that drive a port take it
+synchronously on the next edge: the ingest's settings copy, alignment, beat,
+frame position, counts hand-off and occupancy, the output buffer's valid
+flags, pointers and beat count, ``bist_rdata`` and ``irq``. ``snap_tready``
+and ``mat_tvalid`` are also gated by the synchronized reset, and
+``ahb_hreadyout`` and ``ahb_hrdata`` take it as before. Every stream, AHB,
+interrupt and BIST output therefore changes after a clock edge through paths
+that static timing covers, and no reset pin reaches an output through a
+clear arc. ``ahb_hrdata`` can still pass a cleared register's value in the
+cycle in which the register file enters reset, but only while
+``ahb_hreadyout`` holds the transfer, so no master takes it. In test mode
+the pins bypass the synchronizers, so that scan controls every reset.
 
 Each domain can be reset alone while the other one runs:
 
@@ -426,9 +461,10 @@ Sequencer, accumulators Cleared. The next frame starts at group 0.   Run on.
 Partial bank contents   Kept but never read, because every frame     Kept.
                         starts from zero.
 Output buffer           Emptied. Matrices in it are lost.            Sent as normal.
-Core settings copy      Disabled, counts 1, until the next settings  Disabled from the synchronized reset until
-                        transfer brings the registers' values.       the first transfer after it, which brings
-                                                                     the reset values (ENABLE = 0).
+Core settings copy      Disabled, counts 1, until the second         Disabled from the synchronized reset until
+                        settings transfer after the release, which   the first transfer after it, which brings
+                        loads the registers' values after it. The    the reset values (ENABLE = 0).
+                        first carries only status and events.
 Counters, events        Cleared.                                     Kept in the core, delivered by the next
                                                                      transfer.
 Configuration registers Kept.                                        Reset values.
@@ -440,15 +476,16 @@ Handshake               ``ack`` low, then restarts by itself.        ``req`` low
 Pass-through            Not affected.                                Not affected.
 ======================= ============================================ ============================================
 
-No port accepts a transfer while the logic behind it is in reset. During a
-core reset ``snap_tready`` and ``mat_tvalid`` are low and BIST accesses are
-ignored until the synchronized release. The AHB port's address-phase stage
-has no reset, so it takes an address phase while the register file is still
-in reset, such as one in the first ``fabric_clk`` cycle after
-``fabric_rst_n`` rises, and holds ``ahb_hreadyout`` low in that transfer's
-data phase until the register file is out of reset. The transfer is then
-served against the reset values, so none completes against registers in
-reset and none is lost. The cube write bus is not a transfer into the
+No port accepts a transfer while the logic behind it is in reset. From the
+edge on which the core enters reset ``snap_tready`` and ``mat_tvalid`` are
+low and BIST accesses are ignored until the synchronized release. The AHB
+port's address-phase stage has no reset, so it takes an address phase while
+the register file is in reset, such as one in the first ``fabric_clk`` cycle
+after ``fabric_rst_n`` rises, and holds ``ahb_hreadyout`` low in that
+transfer's data phase until the register file is out of reset. A transfer
+whose data phase is under way when the register file enters reset waits in
+the same way. The transfer is then served against the reset values, so none
+completes against registers in reset and none is lost. The cube write bus is not a transfer into the
 block's logic and passes unchanged.
 
 A core reset cuts a matrix that is partly sent. Its first beat, like the
