@@ -39,6 +39,17 @@ neighbour that keeps running through the reset never samples them in
 transition. With ``test_mode`` high each pin bypasses its synchronizer and
 acts at once.
 
+Hold ``core_rst_n`` low for at least one ``core_clk`` cycle plus one
+``fabric_clk`` cycle, and ``fabric_rst_n`` low for at least one
+``fabric_clk`` cycle plus one ``core_clk`` cycle. A pulse shorter than one
+cycle of its own clock may go unseen by its own domain, and a longer one that
+is still shorter than that sum may reset its own domain but go unseen by the
+other.
+
+Either clock may be stopped and restarted in normal use. Nothing is lost, and
+the bound of 40 ``fabric_clk`` plus 40 ``core_clk`` cycles counts cycles of
+running clocks.
+
 A core reset clears the queue, the window reader, the sequencer, the
 accumulators, the output buffer, the core's copy of the settings and the
 event counters. Both streams work as usual on the two edges that sample
@@ -341,6 +352,8 @@ Offset Name           Access Reset    Fields
 0x28   DROP_COUNT     RO     0        [31:0] beats dropped by the ingest
 ====== ============== ====== ======== ============================================
 
+Bits outside the listed fields read 0 and ignore writes.
+
 A write whose 32-bit value is 0 or more than 128 to ``DET_COUNT``, or 0 or
 more than 4 to ``GROUP_COUNT``, is ignored and the register keeps its value.
 The whole word is checked, so a write of 0x105 to ``DET_COUNT`` is ignored.
@@ -353,11 +366,16 @@ Bits     Name             Meaning
 [0]      CORE_IN_RESET    The core domain is in reset (synchronized level)
 [1]      ENABLED          The core's copy of CTRL.ENABLE
 [2]      ALIGNED          The ingest is aligned to frames (not hunting)
-[3]      BUSY             The queue, the array or the output buffer holds data
-[15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in,
-                          undefined while it is hunting
-[18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in,
-                          undefined while it is hunting
+[3]      BUSY             A snapshot, complete or partly received, is in the
+                          queue, or the window reader, the array or the
+                          output buffer is working on one. Sums kept for
+                          later groups of a frame do not count.
+[15:8]   DET_APPLIED      ``DET_COUNT`` of the frame that the ingest is in or,
+                          between frames, of the frame just ended. Undefined
+                          while it is hunting.
+[18:16]  GROUP_APPLIED    ``GROUP_COUNT`` of the frame that the ingest is in
+                          or, between frames, of the frame just ended.
+                          Undefined while it is hunting.
 [27:24]  SUBARRAY         The parameter L
 ======== ================ ==================================================
 
@@ -438,7 +456,8 @@ bist_sel       in    [2:0] macro: 0 to 3 queue banks 0 to 3, 4 to 7 partial
                      banks 0 to 3
 bist_we        in    Write
 bist_re        in    Read
-bist_upper     in    Partial banks: the 32-bit half, 1 for bits [63:32]
+bist_upper     in    Partial banks: the 32-bit half, 1 for bits [63:32].
+                     Ignored for the queue banks.
 bist_addr      in    [7:0] word address
 bist_wdata     in    [31:0] write data
 bist_rdata     out   [31:0] read data

@@ -465,8 +465,8 @@ Core settings copy      Disabled, counts 1, until the second         Disabled fr
                         settings transfer after the release, which   the first transfer after it, which brings
                         loads the registers' values after it. The    the reset values (ENABLE = 0).
                         first carries only status and events.
-Counters, events        Cleared.                                     Kept in the core, delivered by the next
-                                                                     transfer.
+Counters, events        Cleared.                                     Counters kept in the core and delivered by
+                                                                     the next transfer. Pending events dropped.
 Configuration registers Kept.                                        Reset values.
 STATUS                  CORE_IN_RESET = 1, other fields as of the    0 until the first status transfer.
                         last transfer.
