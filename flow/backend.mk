@@ -149,6 +149,16 @@ $(CLOCK_REPORT): $(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef scrip
 clock-report: $(CLOCK_REPORT)
 	@cat $<
 
+# Synchronized resets into the outputs that they clear or gate, and scan_en in shift, one mode a session
+.PHONY: reset-timing
+reset-timing: $(FINAL_DB) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+	@mkdir -p $(LOGS)
+	status=0; for mode in func shift; do \
+		RESET_MODE=$$mode $(OPENROAD) -log $(LOGS)/reset_timing_$$mode.log scripts/reset_timing.tcl > /dev/null || status=1; \
+		grep '^reset:' $(LOGS)/reset_timing_$$mode.log; \
+		! grep -E $(SDC_MISMATCH) $(LOGS)/reset_timing_$$mode.log || status=1; \
+	done; exit $$status
+
 # Ports whose model arcs leave the neighbour less than the budget, counted from the clock pin, from the
 # models' clock tree and from the mean register arrival of the clock report
 port-budgets: $(MODELS) $(CLOCK_REPORT)
@@ -177,7 +187,7 @@ power-sources: $(FINAL_DB)
 SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; signoff run -j 8 signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan own-checks CHECK_STAGE=final || status=1; \
+	$(MAKE) -k check-floorplan own-checks reset-timing CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Sign-off that writes its figures to runs/signoff.csv, for a kept layout (CI can't record)

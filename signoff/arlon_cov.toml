@@ -55,6 +55,14 @@ command = "sh -c 'CHECK_DB=build/arlon_cov/route/final.odb SYNTH_NETLIST=build/a
 says = "OUTLINE FAIL"
 needs = ["build/arlon_cov/route/final.odb", "build/arlon_cov/synth/arlon_cov.v"]
 
+# The reset timing check must catch an output register cleared through its clear pin
+[[fault]]
+name = "irq_clear_arc"
+build = "openroad -exit -no_init tests/faults/irq_clear_arc.tcl"
+command = "sh -c 'BUILD_DIR=build/arlon_cov FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc RESET_MODE=func openroad -exit -no_init scripts/reset_timing.tcl'"
+says = "reset: FAIL"
+needs = ["build/arlon_cov/route/final.odb", "build/arlon_cov/final/slow.spef", "build/arlon_cov/final/fast.spef"]
+
 # Targets, kept from the library update: release 1.1's layout timed at the kit's Liberty 0.1.4 is the base
 # cell area at most 1% above 1.1's 645,417 um2
 [[goal]]

@@ -214,6 +214,11 @@ module arlon_cov_tb;
   int    snapshots_accepted = 0;
   int    stall_run = 0;
 
+  // The reset tests compare whole frames themselves, so while capture_on is set the east stream goes to
+  // captured_beats instead of the scoreboard.
+  bit    capture_on = 1'b0;
+  logic [72:0] captured_beats [$];
+
   // matrix stream mode
   int    mat_mode = MAT_ALWAYS;
   int    mat_low_cycles = 0;
@@ -391,8 +396,12 @@ module arlon_cov_tb;
         mat_waiting_last = mat_tlast;
         mat_waiting_user = mat_tuser;
 
+        // capture for the reset tests
+        if (capture_on && mat_tvalid === 1'b1 && mat_tready === 1'b1)
+          captured_beats.push_back({mat_tlast, mat_tuser, mat_tdata});
+
         // scoreboard, beat by beat, with the first-beat flag in mat_tuser[7]
-        if (mat_tvalid === 1'b1 && mat_tready === 1'b1) begin
+        if (!capture_on && mat_tvalid === 1'b1 && mat_tready === 1'b1) begin
           int compared = -1;
           entry = expect_memory[expect_index];
           if (entry[79:76] != EXPECT_BEAT) begin
@@ -680,15 +689,23 @@ module arlon_cov_tb;
     ahb_release();
   endtask
 
+  // Single accesses fill transfers[0] only once they hold the bus. Filled before the wait, it would overwrite the
+  // entry of a transfer that another process is running.
   task automatic write_register(input int index, input logic [31:0] value);
+    ahb_acquire();
     transfers[0] = transfer(1'b1, index, value);
-    ahb_sequence(1);
+    @(posedge fabric_step);
+    ahb_run(1);
+    ahb_release();
   endtask
 
   task automatic read_register(input int index, output logic [31:0] value);
+    ahb_acquire();
     transfers[0] = transfer(1'b0, index);
-    ahb_sequence(1);
+    @(posedge fabric_step);
+    ahb_run(1);
     value = read_data[0];
+    ahb_release();
   endtask
 
   function automatic string register_name(input int index);
@@ -1711,6 +1728,542 @@ module arlon_cov_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Settings across resets
+  // ---------------------------------------------------------------------------
+
+  typedef logic [5:0][63:0] snapshot_t;
+
+  // west stream source: queued snapshots go out in order, up to source_allowed
+  snapshot_t source_queue [$];
+  bit        source_marks [$];
+  int        source_allowed = 0;
+  int        source_sent = 0;
+  real       source_mark_time = -1.0;
+
+  // reference sums by detection, and the matrix beats that they give
+  int          model_sum [0:7][0:15];
+  logic [72:0] model_beats [$];
+  int          matrices_compared = 0;
+
+  task automatic send_snapshot(input snapshot_t snapshot, input bit mark);
+    for (int beat = 0; beat < 6; beat++) begin
+      send_beat(snapshot[beat], beat == 5, mark && beat == 0);
+      if (mark && beat == 0)
+        source_mark_time = $realtime;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      while (source_sent >= source_allowed || source_sent >= source_queue.size())
+        @(posedge core_step);
+      send_snapshot(source_queue[source_sent], source_marks[source_sent]);
+      source_sent++;
+    end
+  end
+
+  function automatic snapshot_t random_snapshot();
+    snapshot_t snapshot;
+    for (int beat = 0; beat < 6; beat++)
+      snapshot[beat] = {4'h0, 12'($urandom), 4'h0, 12'($urandom), 4'h0, 12'($urandom), 4'h0, 12'($urandom)};
+    return snapshot;
+  endfunction
+
+  // Add the forward and backward windows of one snapshot to the sums of its detection
+  function automatic void model_add(input int det, input snapshot_t snapshot, input bit first_group);
+    int in_phase [12];
+    int quadrature [12];
+    int lane_i [4];
+    int lane_q [4];
+    int word;
+    for (int element = 0; element < 12; element++) begin
+      logic [31:0] sample = snapshot[element / 2][(element % 2) * 32 +: 32];
+      in_phase[element] = $signed(sample[11:0]);
+      quadrature[element] = $signed(sample[27:16]);
+    end
+    if (first_group)
+      for (int n = 0; n < 16; n++)
+        model_sum[det][n] = 0;
+    for (int position = 0; position <= 12 - subarray; position++) begin
+      for (int backward = 0; backward < 2; backward++) begin
+        for (int lane = 0; lane < subarray; lane++) begin
+          int element = backward != 0 ? position + subarray - 1 - lane : position + lane;
+          lane_i[lane] = in_phase[element];
+          lane_q[lane] = backward != 0 ? -quadrature[element] : quadrature[element];
+        end
+        for (int lane = 0; lane < subarray; lane++)
+          model_sum[det][lane] += lane_i[lane] * lane_i[lane] + lane_q[lane] * lane_q[lane];
+        word = subarray;
+        for (int row = 0; row < subarray; row++)
+          for (int column = row + 1; column < subarray; column++) begin
+            model_sum[det][word] += lane_i[row] * lane_i[column] + lane_q[row] * lane_q[column];
+            model_sum[det][word + 1] += lane_q[row] * lane_i[column] - lane_i[row] * lane_q[column];
+            word += 2;
+          end
+      end
+    end
+  endfunction
+
+  function automatic void model_matrix(input int det);
+    int words = subarray * subarray;
+    for (int beat = 0; beat < beats_per_matrix; beat++) begin
+      logic [31:0] low = 2 * beat < words ? model_sum[det][2 * beat] : 32'h0;
+      logic [31:0] high = 2 * beat + 1 < words ? model_sum[det][2 * beat + 1] : 32'h0;
+      model_beats.push_back({beat == beats_per_matrix - 1, beat == 0, 7'(det), high, low});
+    end
+  endfunction
+
+  // Queue a frame of random snapshots and the matrices that it must give
+  function automatic void queue_frame(input int detections, input int groups);
+    for (int group = 0; group < groups; group++)
+      for (int det = 0; det < detections; det++) begin
+        snapshot_t snapshot = random_snapshot();
+        source_queue.push_back(snapshot);
+        source_marks.push_back(group == 0 && det == 0);
+        model_add(det, snapshot, group == 0);
+        if (group == groups - 1)
+          model_matrix(det);
+      end
+  endfunction
+
+  task automatic wait_source(input int count, input int limit, output bit done);
+    longint start = core_cycle;
+    while (source_sent < count && core_cycle - start < limit)
+      @(posedge core_step);
+    done = source_sent >= count;
+  endtask
+
+  task automatic wait_matrices(input int limit);
+    longint start = core_cycle;
+    while (captured_beats.size() < model_beats.size() && core_cycle - start < limit)
+      @(posedge core_step);
+    repeat (40) @(posedge core_step);
+  endtask
+
+  function automatic void add_problem(inout string problems, input string text);
+    if (text != "")
+      problems = problems == "" ? text : {problems, "; ", text};
+  endfunction
+
+  // Compare the captured beats with the model and start both afresh
+  function automatic string matrix_problem();
+    int sent = captured_beats.size();
+    int expected = model_beats.size();
+    string text = "";
+    for (int n = 0; n < sent && n < expected; n++)
+      if (captured_beats[n] !== model_beats[n]) begin
+        text = $sformatf("matrix %0d beat %0d is %s, expected %s", n / beats_per_matrix, n % beats_per_matrix,
+                         beat_text(captured_beats[n][72], captured_beats[n][71:64], captured_beats[n][63:0]),
+                         beat_text(model_beats[n][72], model_beats[n][71:64], model_beats[n][63:0]));
+        break;
+      end
+    if (sent != expected)
+      add_problem(text, $sformatf("%0d matrix beats sent, %0d expected", sent, expected));
+    if (text == "")
+      matrices_compared += sent / beats_per_matrix;
+    captured_beats.delete();
+    model_beats.delete();
+    return text;
+  endfunction
+
+  function automatic string applied_problem(input logic [31:0] status, input int detections, input int groups);
+    if (status[2] === 1'b1 && status[15:8] == 8'(detections) && status[18:16] == 3'(groups))
+      return "";
+    return $sformatf("STATUS %08h after the mark: ALIGNED %0d, DET_APPLIED %0d, GROUP_APPLIED %0d, expected %0dx%0d",
+                     status, status[2], status[15:8], status[18:16], detections, groups);
+  endfunction
+
+  function automatic string error_problem(input logic [31:0] value);
+    if (value == 32'h0)
+      return "";
+    if (value[3])
+      return $sformatf("ERROR %08h (MARK_MISSING)", value);
+    return $sformatf("ERROR %08h", value);
+  endfunction
+
+  // Start from a freshly reset core, an idle source and settled registers
+  task automatic reset_point_start(input int detections, input int groups, input bit enable, input int settles);
+    // let the source finish
+    while (source_sent < source_allowed && source_sent < source_queue.size())
+      @(posedge core_step);
+
+    // clear the core
+    core_reset_sequence(8, 1'b0);
+    source_queue.delete();
+    source_marks.delete();
+    source_allowed = 0;
+    source_sent = 0;
+    source_mark_time = -1.0;
+    captured_beats.delete();
+    model_beats.delete();
+
+    // write the settings
+    write_register(DET_COUNT, detections);
+    write_register(GROUP_COUNT, groups);
+    write_register(CTRL, {31'b0, enable});
+    write_register(ERROR, 32'hF);
+    repeat (settles) settle();
+  endtask
+
+  // Write the settings ten core_clk cycles into a core reset, hold the reset 1.4 us more, and offer a frame mark at
+  // its end. Case a writes CTRL 0, so the mark must wait for a later enable. Case b writes counts 3x1, which the first
+  // frame must run with.
+  task automatic settings_in_core_reset(input string name, input bit new_counts);
+    string problems = "";
+    logic [31:0] value;
+    bit   done;
+    real  fall_time;
+    real  write_time;
+    real  rise_time;
+    real  ready_time = -1.0;
+    int   mark_index;
+    int   detections = new_counts ? 3 : 2;
+    int   groups = new_counts ? 1 : 2;
+    int   hold = int'($ceil((10.0 * core_period + 2.0 * fabric_period + 1400.0) / core_period));
+
+    $display("[%0.1f ns] %s: core period %0.3f ns", $realtime, name, core_period);
+
+    // settle 2x2 and enabled
+    reset_point_start(2, 2, 1'b1, 2);
+
+    // send a 2x2 frame
+    queue_frame(2, 2);
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+
+    // write ten cycles into the core reset
+    ahb_acquire();
+    @(posedge core_step);
+    fall_time = $realtime;
+    fork
+      core_reset_sequence(hold, 1'b0);
+      begin
+        while ($realtime < fall_time + 10.0 * core_period - 2.0 * fabric_period)
+          @(posedge fabric_step);
+        if (new_counts) begin
+          transfers[0] = transfer(1'b1, DET_COUNT, 32'd3);
+          transfers[1] = transfer(1'b1, GROUP_COUNT, 32'd1);
+          ahb_run(2);
+        end else begin
+          transfers[0] = transfer(1'b1, CTRL, 32'd0);
+          ahb_run(1);
+        end
+        write_time = $realtime;
+        ahb_release();
+
+        // Poll for the release instead of waiting on its edge. With a bench process waiting on core_rst_n, the
+        // block missed the asynchronous assertion in the same time step.
+        do
+          @(negedge core_clk);
+        while (core_rst_n !== 1'b1);
+        rise_time = $realtime - core_period / 2.0 + 0.1;
+      end
+    join
+    $display("[%0.1f ns] %s: write done %0.1f cycles after core_rst_n fell, core_rst_n rose %0.0f ns after the write",
+             $realtime, name, (write_time - fall_time) / core_period, rise_time - write_time);
+
+    // read back the settings
+    read_register(CTRL, value);
+    add_problem(problems, value == (new_counts ? 32'h1 : 32'h0) ? "" : $sformatf("CTRL reads %08h", value));
+    read_register(DET_COUNT, value);
+    add_problem(problems, value == detections ? "" : $sformatf("DET_COUNT reads %08h", value));
+    read_register(GROUP_COUNT, value);
+    add_problem(problems, value == groups ? "" : $sformatf("GROUP_COUNT reads %08h", value));
+
+    // offer the next frame's mark
+    mark_index = source_queue.size();
+    queue_frame(detections, groups);
+    source_mark_time = -1.0;
+    source_allowed = mark_index + 1;
+
+    // watch snap_tready past the crossing
+    if (!new_counts) begin
+      while ($realtime < rise_time + 2.0 * SETTLE_CYCLES * (core_period + fabric_period)) begin
+        @(negedge core_clk);
+        if (snap_tready === 1'b1 && ready_time < 0.0)
+          ready_time = $realtime;
+      end
+      if (ready_time >= 0.0)
+        add_problem(problems, $sformatf("snap_tready rose %0.1f ns after core_rst_n rose, with CTRL.ENABLE 0 for %0.1f us",
+                                        ready_time - rise_time, (ready_time - write_time) / 1000.0));
+      if (source_mark_time >= 0.0)
+        add_problem(problems, "frame mark taken before the enable");
+      write_register(CTRL, 32'h1);
+    end
+
+    // check the counts at the mark
+    wait_source(mark_index + 1, 2000, done);
+    if (!done) begin
+      add_problem(problems, "frame mark not taken");
+      fail($sformatf("%s, core period %0.3f ns: %s", name, core_period, problems));
+      return;
+    end
+    settle();
+    read_register(STATUS, value);
+    add_problem(problems, applied_problem(value, detections, groups));
+
+    // finish the frame
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    read_register(ERROR, value);
+    add_problem(problems, error_problem(value));
+
+    if (problems != "")
+      fail($sformatf("%s, core period %0.3f ns: %s", name, core_period, problems));
+  endtask
+
+  // Write counts 2x2 over 1x1 in two writes, delay ns before a core reset of 1 us. The first frame after it must run
+  // 2x2: the registers hold that pair for the whole reset, so neither 1x1 nor the pair between the writes may cross.
+  task automatic counts_before_core_reset(input int delay, input bit group_first);
+    logic [31:0] value;
+    bit   done;
+    int   detections;
+    int   groups;
+    string order = "DET_COUNT first";
+
+    // settle 1x1 and enabled
+    if (group_first)
+      order = "GROUP_COUNT first";
+    reset_point_start(1, 1, 1'b1, 2);
+
+    // write 2x2, then reset the core
+    if (group_first)
+      write_register(GROUP_COUNT, 32'd2);
+    write_register(DET_COUNT, 32'd2);
+    if (!group_first)
+      write_register(GROUP_COUNT, 32'd2);
+    #(real'(delay));
+    core_reset_sequence(int'($ceil(1000.0 / core_period)), 1'b0);
+
+    // offer the next frame's mark
+    queue_frame(2, 2);
+    source_allowed = 1;
+    wait_source(1, 2000, done);
+    if (!done) begin
+      fail($sformatf("core reset case c, %s, writes %0d ns before the reset: frame mark not taken", order, delay));
+      return;
+    end
+    settle();
+    read_register(STATUS, value);
+    detections = int'(value[15:8]);
+    groups = int'(value[18:16]);
+    $display("[%0.1f ns] core reset case c: %s, writes %0d ns before the reset, first frame %0dx%0d", $realtime, order,
+             delay, detections, groups);
+    if (value[2] !== 1'b1 || detections != 2 || groups != 2)
+      fail($sformatf("core reset case c, %s, writes %0d ns before the reset: STATUS %08h, first frame takes DET_APPLIED %0d with GROUP_APPLIED %0d, expected 2x2",
+                     order, delay, value, detections, groups));
+  endtask
+
+  task automatic core_reset_settings_test();
+    real run_period = core_period;
+    real periods [3] = '{7.142, 10.0, 12.0};
+
+    // quiet the streams and the interrupt
+    snap_gap_percent = 0;
+    floor_active = 1'b0;
+    mat_mode = MAT_ALWAYS;
+    capture_on = 1'b1;
+    write_register(IRQ_ENABLE, 32'h0);
+    note_write(IRQ_ENABLE, 32'h0);
+
+    // Run cases a and b with core_clk faster than, as fast as and slower than fabric_clk.
+    foreach (periods[n]) begin
+      core_period = periods[n];
+      repeat (4) @(posedge core_step);
+      settings_in_core_reset("core reset case a, CTRL 0 written in reset", 1'b0);
+      settings_in_core_reset("core reset case b, counts 3x1 written in reset", 1'b1);
+    end
+    core_period = run_period;
+    repeat (4) @(posedge core_step);
+
+    $display("[%0.1f ns] core reset case c: counts written just before a core reset", $realtime);
+    for (int order = 0; order < 2; order++)
+      for (int delay = 0; delay <= 60; delay++)
+        counts_before_core_reset(delay, order[0]);
+
+    // leave a clean core
+    reset_point_start(1, 1, 1'b1, 1);
+    capture_on = 1'b0;
+    $display("[%0.1f ns] %s: settings across core resets done, %0d matrices compared", $realtime, test_name,
+             matrices_compared);
+  endtask
+
+  // Assert fabric_rst_n for the given number of fabric_clk cycles, with the bus held idle
+  task automatic pulse_fabric_reset(input int width);
+    fabric_rst_n <= 1'b0;
+    fabric_reset_window <= 1'b1;
+    irq_enable_shadow = 3'b0;
+    irq_status_shadow = 3'b0;
+    irq_changed();
+    repeat (width) @(posedge fabric_step);
+    release_fabric_reset();
+  endtask
+
+  // Frames A and B (2x1) wait behind a held mat_tready with C's mark on offer. The fabric reset falls delay cycles
+  // after mat_tready rises, near the cycle in which the mark is taken.
+  task automatic mark_at_fabric_reset(input int delay);
+    string problems = "";
+    logic [31:0] value;
+    bit   done;
+    int   width = 2 + delay % 5;
+    real  fall_time;
+    real  lead;
+    string side;
+
+    // settle 2x1 and enabled
+    reset_point_start(2, 1, 1'b1, 1);
+
+    // send frames A and B
+    mat_mode = MAT_LOW;
+    queue_frame(2, 1);
+    queue_frame(2, 1);
+    queue_frame(2, 1);
+    source_allowed = 4;
+    wait_source(4, 2000, done);
+    if (!done)
+      add_problem(problems, $sformatf("%0d snapshots of frames A and B taken with mat_tready low", source_sent));
+
+    // offer C's mark
+    source_mark_time = -1.0;
+    source_allowed = 5;
+    repeat (100) @(posedge core_step);
+    if (source_mark_time >= 0.0)
+      add_problem(problems, "C's mark taken with mat_tready low");
+    if (captured_beats.size() != 0)
+      add_problem(problems, $sformatf("%0d matrix beats sent with mat_tready low", captured_beats.size()));
+
+    // raise mat_tready and reset the fabric
+    ahb_acquire();
+    mat_mode = MAT_ALWAYS;
+    do
+      @(negedge core_clk);
+    while (mat_tready !== 1'b1);
+    repeat (delay) @(posedge core_step);
+    fall_time = $realtime;
+    pulse_fabric_reset(width);
+    ahb_release();
+
+    // write the settings again
+    write_register(DET_COUNT, 32'd2);
+    write_register(GROUP_COUNT, 32'd1);
+    write_register(CTRL, 32'h1);
+
+    // check the counts at C's mark
+    wait_source(5, 2000, done);
+    if (!done) begin
+      add_problem(problems, "frame C's mark not taken");
+      fail($sformatf("fabric reset case a, delay %0d cycles: %s", delay, problems));
+      return;
+    end
+    settle();
+    read_register(STATUS, value);
+    lead = fall_time - source_mark_time;
+    side = "before";
+    if (lead <= 0.0) begin
+      side = "after";
+      lead = -lead;
+    end
+    $display("[%0.1f ns] fabric reset case a: delay %0d cycles, reset %0d fabric cycles, C's mark taken %0.1f ns %s the reset, frame %0dx%0d",
+             $realtime, delay, width, lead, side, value[15:8], value[18:16]);
+    add_problem(problems, applied_problem(value, 2, 1));
+
+    // finish frame C
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    read_register(ERROR, value);
+    add_problem(problems, error_problem(value));
+
+    if (problems != "")
+      fail($sformatf("fabric reset case a, delay %0d cycles: %s", delay, problems));
+  endtask
+
+  // A mark waits with the block disabled at 3x2. CTRL.ENABLE is written 1 and fabric_rst_n falls delay ns after that
+  // write completes.
+  task automatic enable_at_fabric_reset(input int delay, input int width);
+    string problems = "";
+    logic [31:0] value;
+    bit   done;
+    real  write_time;
+
+    // settle 3x2 and disabled
+    reset_point_start(3, 2, 1'b0, 1);
+
+    // offer the mark
+    queue_frame(3, 2);
+    source_allowed = 1;
+    repeat (40) @(posedge core_step);
+    if (source_mark_time >= 0.0)
+      add_problem(problems, "frame mark taken while disabled");
+
+    // enable, then reset the fabric
+    ahb_acquire();
+    transfers[0] = transfer(1'b1, CTRL, 32'h1);
+    @(posedge fabric_step);
+    ahb_run(1);
+    write_time = $realtime;
+    #(real'(delay) - 0.1);
+    pulse_fabric_reset(width);
+    ahb_release();
+
+    // write the settings again
+    write_register(DET_COUNT, 32'd3);
+    write_register(GROUP_COUNT, 32'd2);
+    write_register(CTRL, 32'h1);
+
+    // check the counts at the mark
+    wait_source(1, 2000, done);
+    if (!done) begin
+      add_problem(problems, "frame mark not taken");
+      fail($sformatf("fabric reset case b, delay %0d ns: %s", delay, problems));
+      return;
+    end
+    settle();
+    read_register(STATUS, value);
+    $display("[%0.1f ns] fabric reset case b: delay %0d ns, mark taken %0.1f ns after the enable write, frame %0dx%0d",
+             $realtime, delay, source_mark_time - write_time, value[15:8], value[18:16]);
+    if (value[15:8] == 8'd1 && value[18:16] == 3'd1)
+      add_problem(problems, "frame mark taken with counts 1x1");
+    add_problem(problems, applied_problem(value, 3, 2));
+
+    // finish the frame
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    read_register(ERROR, value);
+    add_problem(problems, error_problem(value));
+
+    if (problems != "")
+      fail($sformatf("fabric reset case b, delay %0d ns: %s", delay, problems));
+  endtask
+
+  task automatic fabric_reset_mark_test();
+    // quiet the streams and the interrupt
+    snap_gap_percent = 0;
+    floor_active = 1'b0;
+    mat_mode = MAT_ALWAYS;
+    capture_on = 1'b1;
+    write_register(IRQ_ENABLE, 32'h0);
+    note_write(IRQ_ENABLE, 32'h0);
+
+    $display("[%0.1f ns] fabric reset case a: frame mark taken as the core sees a fabric reset", $realtime);
+    for (int delay = 0; delay <= 70; delay++)
+      mark_at_fabric_reset(delay);
+
+    $display("[%0.1f ns] fabric reset case b: fabric reset just after an enable", $realtime);
+    for (int delay = 20; delay <= 110; delay += 2)
+      enable_at_fabric_reset(delay, 2 + delay % 5);
+
+    // leave a clean core
+    reset_point_start(1, 1, 1'b1, 1);
+    capture_on = 1'b0;
+    $display("[%0.1f ns] %s: frame marks at fabric resets done, %0d matrices compared", $realtime, test_name,
+             matrices_compared);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1725,7 +2278,8 @@ module arlon_cov_tb;
       "count_change": watchdog_us = 600.0;
       "workload": watchdog_us = 6000.0;
       "framing": watchdog_us = 400.0;
-      "backpressure", "core_reset", "fabric_reset": watchdog_us = 300.0;
+      "backpressure": watchdog_us = 300.0;
+      "core_reset", "fabric_reset": watchdog_us = 1200.0;
       default: watchdog_us = 200.0;
     endcase
 
@@ -1817,8 +2371,16 @@ module arlon_cov_tb;
         bist_test();
         run_stimulus();
       end
-      "workload", "single_detection", "count_change", "backpressure", "framing", "core_reset", "fabric_reset",
-      "extremes", "random_stalls", "test_mode":
+      "core_reset": begin
+        run_stimulus();
+        core_reset_settings_test();
+      end
+      "fabric_reset": begin
+        run_stimulus();
+        fabric_reset_mark_test();
+      end
+      "workload", "single_detection", "count_change", "backpressure", "framing", "extremes", "random_stalls",
+      "test_mode":
         run_stimulus();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
