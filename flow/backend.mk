@@ -47,13 +47,15 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	@! grep -E $(SDC_MISMATCH) $(LOGS)/route.log
 	@grep '^route:' $(LOGS)/route.log
 
-# Timing repair on the routed design, where the extracted slack needs it, then the shift mode
+# Timing repair on the routed design in two rounds, the second on the first one's extraction, then the shift mode
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || { grep '^eco:' $(LOGS)/eco.log; exit 1; }
-	@! grep -E $(SDC_MISMATCH) $(LOGS)/eco.log
-	@grep '^eco:' $(LOGS)/eco.log
+	for round in 1 2; do \
+		ECO_ROUND=$$round $(OPENROAD) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null || { grep '^eco:' $(LOGS)/eco_$$round.log; rm -f $@; exit 1; }; \
+		! grep -E $(SDC_MISMATCH) $(LOGS)/eco_$$round.log || { rm -f $@; exit 1; }; \
+		grep '^eco:' $(LOGS)/eco_$$round.log | grep -v ': buffered '; \
+	done
 	$(MAKE) shift-check || { rm -f $@; exit 1; }
 
 # Shift mode timing with the ECO's extracted parasitics

@@ -3,15 +3,38 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/repair.tcl
-read_db $build/route/routed.odb
+
+# Start from the routed design, or in the second round from the first round's result
+# The second round sees the first round's nets extracted. Run 46's first round left a hold miss
+# of 0.012 ns on a scan data pin whose driver net the setup repair had changed, so that the
+# repair judged it by its placement estimate.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set routes $build/route
+read_db [expr {$round == 1 ? "$routes/routed.odb" : "$routes/eco.odb"}]
+set start_parasitics [expr {$round == 1 ? $routes : "$routes/eco"}]
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+
+# Time the hold of scan_en into the scan enables and clock-gate test enables of core_clk, which the
+# shift mode times with the same 0 ns minimum at the mean arrival and the same uncertainty, so that
+# the repair below covers it. Run 46 missed shift-mode hold there by 0.052 ns on flops clocked
+# late, since every earlier stage holds scan_en at 0 as sign-off's functional mode does. Its
+# setup and its paths to fabric_clk are left out: the shift mode times them at 40 ns, and the
+# scan_en tree alone takes about 5 ns at the slow corner.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+
+proc with_test_inputs_free {body} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    uplevel 1 $body
+    set_case_analysis 0 [get_ports test_mode]
+}
 set_wire_parasitics
-set routes $build/route
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlhq* sg13g2_dllr*}
 foreach corner {slow fast} {
-    read_spef -corner $corner $routes/$corner.spef
+    read_spef -corner $corner $start_parasitics/$corner.spef
 }
 
 # Keep the routed design where its extracted slack meets the targets and the electrical limits are met
@@ -27,14 +50,9 @@ proc electrical_misses {} {
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set misses [electrical_misses]
-puts [format "eco: routed design, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $setup $hold $misses]
-if {$setup >= $setup_target && $hold >= $hold_target && $misses == 0} {
-    write_db $routes/eco.odb
-    file mkdir $routes/eco
-    foreach corner {slow fast} {
-        file copy -force $routes/$corner.spef $routes/eco/$corner.spef
-    }
-    puts "eco: nothing to repair, written $routes/eco.odb"
+puts [format "eco: round %d, start, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $round $setup $hold $misses]
+if {$round > 1 && $setup >= $setup_target && $hold >= $hold_target && $misses == 0} {
+    puts "eco: round $round, nothing to repair, $routes/eco.odb kept"
     exit
 }
 
@@ -43,6 +61,18 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Delay each reset pin into its first synchronizer stage, for the hold that the shift mode times there
+# The functional mode has no hold check on that path, since the synchronizer samples the pin, but in
+# shift a capture edge takes the pin into that stage from 0 ns at the mean arrival, and run 46 missed
+# that hold by 0.040 ns on fabric_rst_n. The cell sits on the stage's own pin, so that the reset
+# bypass, whose shift-mode recovery lies close to its budget, keeps its delay.
+if {$round == 1} {
+    foreach domain {core fabric} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_${domain}_reset_sync.stage\[0\]*/D] \
+            -buffer_name eco_${domain}_reset_delay -net_name eco_${domain}_reset_delay_net
+    }
 }
 
 # Repair on incremental global routes, with new nets estimated from their placement
@@ -55,7 +85,7 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $routes/$corner.spef
+    read_spef -corner $corner $start_parasitics/$corner.spef
 }
 if {$misses > 0} {
     with_test_inputs_free { repair_design }
@@ -65,8 +95,30 @@ if {$misses > 0} {
 if {[worst_slack -max] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
 }
-if {[worst_slack -min] < $hold_target} {
-    repair_hold [expr {$hold_target + 0.04}] $setup_target
+# The second round asks more, because the estimate of a net that the repair adds or changes read up
+# to 0.05 ns more hold than its extraction in run 46 (0.050 ns repaired, 0.003 ns extracted).
+set hold_margin [expr {$hold_target + ($round == 1 ? 0.04 : 0.08)}]
+if {[worst_slack -min] < $hold_margin} {
+    repair_hold $hold_margin $setup_target
+}
+
+# Mend the hold misses that repair_timing leaves (RSZ-0064) with a buffer at the endpoint
+# Run 46 kept a miss of 0.011 ns on a scan data pin beside its chain neighbour. A delay cell goes
+# where the endpoint has setup to spare for it, and a plain buffer elsewhere.
+# The paths are read out first, since a later timing update frees them.
+set misses {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { lappend misses [get_full_name $pin] [get_property $path slack] }
+}
+set mended 0
+foreach {name slack} $misses {
+    set pin [get_pins $name]
+    set cell [expr {[get_property $pin slack_max] > $setup_target + 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    puts [format "eco: %s before %s, hold slack %.3f ns" $cell $name $slack]
+    incr mended
 }
 puts [format "eco: repaired on estimates, setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max] [worst_slack -min]]
 
