@@ -48,15 +48,19 @@ if {$mode == "func"} {
     set fabric_reset [get_pins {u_fabric_reset_sync.stage[1]*/CLK}]
     judge func "core reset to snap_tready" $core_reset [get_ports snap_tready]
     judge func "core reset to the matrix stream" $core_reset [get_ports {mat_tvalid mat_tdata* mat_tlast mat_tuser*}]
-    judge func "core reset to bist_rdata" $core_reset [get_ports bist_rdata*]
     judge func "fabric reset to ahb_hreadyout" $fabric_reset [get_ports ahb_hreadyout]
     judge func "fabric reset to ahb_hrdata" $fabric_reset [get_ports ahb_hrdata*]
-    judge func "fabric reset to irq" $fabric_reset [get_ports irq]
+
+    # Time the registers that clear synchronously and drive a port alone, into them and out to the port
+    judge func "core reset into the bist_rdata register" $core_reset [get_pins {bist_rdata*$_SDFF*/D}]
+    judge func "bist_rdata register to its port" [get_pins {bist_rdata*$_SDFF*/CLK}] [get_ports bist_rdata*]
+    judge func "fabric reset into the irq register" $fabric_reset [get_pins {irq$_SDFF*/D}]
+    judge func "irq register to its port" [get_pins {irq$_SDFF*/CLK}] [get_ports irq]
 
     # List the outputs that a reset still reaches through a clear arc
     # With the arcs enabled, only ahb_hrdata may be reached, and only while ahb_hreadyout holds the transfer.
     set ::sta_preset_clear_arcs_enabled 1
-    set clear_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1"] -filter "name == RESET_B"]
+    set clear_pins [all_registers -async_pins]
     foreach {label from} [list core $core_reset fabric $fabric_reset] {
         set reached {}
         foreach path [find_timing_paths -from $from -through $clear_pins -to [all_outputs] -path_delay max \

@@ -11,7 +11,7 @@ if {$register eq "NULL"} {
     puts "fault: the interrupt register is not in the database"
     exit 1
 }
-set cleared [$block findInst {u_regfile.irq_status[0]$_DFF_PN0_}]
+set cleared [$block findInst {u_regfile.irq_status\[0\]$_DFF_PN0_}]
 if {$cleared eq "NULL"} {
     puts "fault: no register cleared by the fabric reset was found"
     exit 1
