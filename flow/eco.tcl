@@ -63,18 +63,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Delay each reset pin into its first synchronizer stage, for the hold that the shift mode times there
-# The functional mode has no hold check on that path, since the synchronizer samples the pin, but in
-# shift a capture edge takes the pin into that stage from 0 ns at the mean arrival, and run 46 missed
-# that hold by 0.040 ns on fabric_rst_n. The cell sits on the stage's own pin, so that the reset
-# bypass, whose shift-mode recovery lies close to its budget, keeps its delay.
-if {$round == 1} {
-    foreach domain {core fabric} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_${domain}_reset_sync.stage\[0\]*/D] \
-            -buffer_name eco_${domain}_reset_delay -net_name eco_${domain}_reset_delay_net
-    }
-}
-
 # Repair on incremental global routes, with new nets estimated from their placement
 # Buffering builds each net's tree from its global route, and on a routed database the
 # incremental router holds no route for most nets (RSZ-0074, "failed to build tree from global
@@ -87,6 +75,20 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $start_parasitics/$corner.spef
 }
+
+# Delay each reset pin into its first synchronizer stage, for the hold that the shift mode times there
+# The functional mode has no hold check on that path, since the synchronizer samples the pin, but in
+# shift a capture edge takes the pin into that stage from 0 ns at the mean arrival, and run 46 missed
+# that hold by 0.040 ns on fabric_rst_n. The cell sits on the stage's own pin, so that the reset
+# bypass, whose shift-mode recovery lies close to its budget, keeps its delay. It is inserted after
+# the incremental global route has started, which routes only the nets made after that.
+if {$round == 1} {
+    foreach domain {core fabric} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_${domain}_reset_sync.stage\[0\]*/D] \
+            -buffer_name eco_${domain}_reset_delay -net_name eco_${domain}_reset_delay_net
+    }
+}
+
 if {$misses > 0} {
     with_test_inputs_free { repair_design }
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"
@@ -95,6 +97,7 @@ if {$misses > 0} {
 if {[worst_slack -max] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
 }
+
 # The second round asks more, because the estimate of a net that the repair adds or changes read up
 # to 0.05 ns more hold than its extraction in run 46 (0.050 ns repaired, 0.003 ns extracted).
 set hold_margin [expr {$hold_target + ($round == 1 ? 0.04 : 0.08)}]
@@ -106,14 +109,14 @@ if {[worst_slack -min] < $hold_margin} {
 # Run 46 kept a miss of 0.011 ns on a scan data pin beside its chain neighbour. A delay cell goes
 # where the endpoint has setup to spare for it, and a plain buffer elsewhere.
 # The paths are read out first, since a later timing update frees them.
-set misses {}
+set hold_misses {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 \
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} { lappend misses [get_full_name $pin] [get_property $path slack] }
+    if {![get_property $pin is_port]} { lappend hold_misses [get_full_name $pin] [get_property $path slack] }
 }
 set mended 0
-foreach {name slack} $misses {
+foreach {name slack} $hold_misses {
     set pin [get_pins $name]
     set cell [expr {[get_property $pin slack_max] > $setup_target + 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended

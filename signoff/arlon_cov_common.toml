@@ -75,6 +75,13 @@ reason = "fabric reset pin, sampled by its two-flop synchronizer, which takes th
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_link_fabric.u_core_reset_sync.stage", "u_link_core.u_fabric_reset_sync.stage"]
+modes = ["shift"]
+reason = "in shift the test-mode bypass takes each reset pin straight to the other domain's two-flop cov_sync of that reset, which samples it as a status level"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]"]
 reason = "each domain's synchronized reset is seen by the other domain through a two-flop cov_sync, as a status level"
 
