@@ -153,9 +153,10 @@ module arlon_cov_tb;
   bit    fabric_reset_window = 1'b1;
 
   // Reset pin levels at the last three rising edges of each clock, newest first. A domain enters reset on the second
-  // edge that samples its pin low, or at once in test mode, where the pin bypasses the synchronizer.
-  bit [2:0] core_pin_low = 3'b111;
-  bit [2:0] fabric_pin_low = 3'b111;
+  // edge that samples its pin low, or at once in test mode, where the pin bypasses the synchronizer. The history
+  // starts empty, since at power-up the reset has not yet been taken in.
+  bit [2:0] core_pin_low = 3'b000;
+  bit [2:0] fabric_pin_low = 3'b000;
 
   always @(posedge core_clk)
     core_pin_low <= {core_pin_low[1:0], core_rst_n !== 1'b1};
