@@ -89,6 +89,51 @@ if {$round == 1} {
     }
 }
 
+# Delay the clock of port registers that the tree clocks far ahead of the mean register arrival
+# Sign-off holds registers on port paths to 0.5 ns of the mean arrival of core_clk, and run 46's tree
+# clocked five of them (on the snapshot input, the output buffer and the pass-through) 0.50 to
+# 0.58 ns early at the slow corner. Each gets a buffer on its own clock pin, and another while it
+# stays more than 0.45 ns early. The port registers are found as sign-off finds them, with scan_en
+# at 0, and the partial banks' read registers, clocked late on purpose, are not touched.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    foreach line [split $text \n] {
+        if {[regexp {^\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} { return [expr {($early + $late) / 2.0}] }
+    }
+    return ""
+}
+if {$round == 1} {
+    set_case_analysis 0 [get_ports scan_en]
+    set flop_pins {}
+    foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+        if {![string match *u_macro* [get_full_name $pin]]} { lappend flop_pins $pin }
+    }
+    set arrivals {}
+    foreach pin $flop_pins { lappend arrivals [clock_arrival $pin] }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set data_pins [dict create]
+    foreach pin [all_registers -edge_triggered -data_pins] { dict set data_pins [get_full_name $pin] 1 }
+    foreach pin [all_registers -edge_triggered -async_pins] { dict unset data_pins [get_full_name $pin] }
+    set port_cells [dict create]
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] {
+        if {[dict exists $data_pins [get_full_name $pin]]} { dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        if {[get_property $pin is_register_clock]} { dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set skewed 0
+    foreach pin $flop_pins arrival $arrivals {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $port_cells $cell] || $arrival >= $mean - 0.45} continue
+        for {set step 0} {$step < 3 && [clock_arrival $pin] < $mean - 0.45} {incr step} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+            incr skewed
+        }
+        puts [format "eco: clock of %s from %.3f to %.3f ns against the mean %.3f ns" $cell $arrival [clock_arrival $pin] $mean]
+    }
+}
+
 if {$misses > 0} {
     with_test_inputs_free { repair_design }
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"

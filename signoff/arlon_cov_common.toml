@@ -53,6 +53,11 @@ what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the register slave answers every transfer with OKAY"
 
+# Registers clocked apart from the mean arrival on purpose
+[[timing.offset]]
+name = ["partial_read_data*"]
+reason = "the partial banks' read registers sit on the bank branch of the clock tree, up to 1.5 ns after the mean arrival at the slow corner, so that they take the SRAMs' read data late in the cycle; they are on port paths only as scan chain ends and, in scan shift, through scan_en, whose paths keep over 14 ns of setup and 0.17 ns of hold there"
+
 # Crossings between core_clk and fabric_clk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
