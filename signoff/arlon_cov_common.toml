@@ -79,11 +79,10 @@ modes = ["func"]
 reason = "fabric reset pin, sampled by its two-flop synchronizer, which takes the register side in and out of reset on fabric_clk edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_link_fabric.u_core_reset_sync.stage", "u_link_core.u_fabric_reset_sync.stage"]
 modes = ["shift"]
-reason = "in shift the test-mode bypass takes each reset pin straight to the other domain's two-flop cov_sync of that reset, which samples it as a status level"
+reason = "in scan shift test_mode takes each reset pin through its bypass to the clear pins of its own domain and to the other domain's two-flop cov_sync of that reset; the tester holds both pins high while it shifts, and the shift constraints time each pin with its 16 ns budget"
 
 [[crossing]]
 scheme = "reset"
