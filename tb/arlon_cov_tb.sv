@@ -1846,6 +1846,35 @@ module arlon_cov_tb;
       problems = problems == "" ? text : {problems, "; ", text};
   endfunction
 
+  // Write the counts and CTRL.ENABLE again after a fabric reset, wait until the source has sent the given number of
+  // snapshots, and read STATUS. A mark that is never taken ends the case with a failure.
+  task automatic restore_and_read_status(input int det, input int group, input int snapshots, input string label,
+                                         inout string problems, output bit done, output logic [31:0] value);
+    write_register(DET_COUNT, 32'(det));
+    write_register(GROUP_COUNT, 32'(group));
+    write_register(CTRL, 32'h1);
+    wait_source(snapshots, 2000, done);
+    if (!done) begin
+      add_problem(problems, "frame mark not taken");
+      fail($sformatf("%s: %s", label, problems));
+      return;
+    end
+    settle();
+    read_register(STATUS, value);
+  endtask
+
+  // Send the rest of the queued frame, compare its matrices and ERROR, and report the case's problems
+  task automatic finish_frame(input string label, inout string problems);
+    logic [31:0] value;
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    read_register(ERROR, value);
+    add_problem(problems, error_problem(value));
+    if (problems != "")
+      fail($sformatf("%s: %s", label, problems));
+  endtask
+
   // Compare the captured beats with the model and start both afresh
   function automatic string matrix_problem();
     int sent = captured_beats.size();
@@ -2146,20 +2175,10 @@ module arlon_cov_tb;
     pulse_fabric_reset(width);
     ahb_release();
 
-    // write the settings again
-    write_register(DET_COUNT, 32'd2);
-    write_register(GROUP_COUNT, 32'd1);
-    write_register(CTRL, 32'h1);
-
-    // check the counts at C's mark
-    wait_source(5, 2000, done);
-    if (!done) begin
-      add_problem(problems, "frame C's mark not taken");
-      fail($sformatf("fabric reset case a, delay %0d cycles: %s", delay, problems));
+    // write the settings again and check the counts at C's mark
+    restore_and_read_status(2, 1, 5, $sformatf("fabric reset case a, delay %0d cycles", delay), problems, done, value);
+    if (!done)
       return;
-    end
-    settle();
-    read_register(STATUS, value);
     lead = fall_time - source_mark_time;
     side = "before";
     if (lead <= 0.0) begin
@@ -2171,14 +2190,7 @@ module arlon_cov_tb;
     add_problem(problems, applied_problem(value, 2, 1));
 
     // finish frame C
-    source_allowed = source_queue.size();
-    wait_matrices(4000);
-    add_problem(problems, matrix_problem());
-    read_register(ERROR, value);
-    add_problem(problems, error_problem(value));
-
-    if (problems != "")
-      fail($sformatf("fabric reset case a, delay %0d cycles: %s", delay, problems));
+    finish_frame($sformatf("fabric reset case a, delay %0d cycles", delay), problems);
   endtask
 
   // A mark waits with the block disabled at 3x2. CTRL.ENABLE is written 1 and fabric_rst_n falls delay ns after that
@@ -2209,20 +2221,10 @@ module arlon_cov_tb;
     pulse_fabric_reset(width);
     ahb_release();
 
-    // write the settings again
-    write_register(DET_COUNT, 32'd3);
-    write_register(GROUP_COUNT, 32'd2);
-    write_register(CTRL, 32'h1);
-
-    // check the counts at the mark
-    wait_source(1, 2000, done);
-    if (!done) begin
-      add_problem(problems, "frame mark not taken");
-      fail($sformatf("fabric reset case b, delay %0d ns: %s", delay, problems));
+    // write the settings again and check the counts at the mark
+    restore_and_read_status(3, 2, 1, $sformatf("fabric reset case b, delay %0d ns", delay), problems, done, value);
+    if (!done)
       return;
-    end
-    settle();
-    read_register(STATUS, value);
     $display("[%0.1f ns] fabric reset case b: delay %0d ns, mark taken %0.1f ns after the enable write, frame %0dx%0d",
              $realtime, delay, source_mark_time - write_time, value[15:8], value[18:16]);
     if (value[15:8] == 8'd1 && value[18:16] == 3'd1)
@@ -2230,14 +2232,7 @@ module arlon_cov_tb;
     add_problem(problems, applied_problem(value, 3, 2));
 
     // finish the frame
-    source_allowed = source_queue.size();
-    wait_matrices(4000);
-    add_problem(problems, matrix_problem());
-    read_register(ERROR, value);
-    add_problem(problems, error_problem(value));
-
-    if (problems != "")
-      fail($sformatf("fabric reset case b, delay %0d ns: %s", delay, problems));
+    finish_frame($sformatf("fabric reset case b, delay %0d ns", delay), problems);
   endtask
 
   task automatic fabric_reset_mark_test();
