@@ -12,69 +12,44 @@ east to west.
 
 The ports and registers are specified in the interface document, and the
 internal design in the specification. These notes cover what you need to
-place, connect, time and power the block in the chip. They describe release
-1.1 (release run 35, commit ab11579). Figures come from run 34 (``make
-record`` from a fresh clone of commit f17ba41), which wrote the record that
-the release run held its figures to and built the same layout, unless a row
-says otherwise. Release 1.0's figures are in these notes at commit 95f9102.
+place, connect, time and power the block in the chip. They describe the
+block at the head of the repository, release 1.3, which is not yet signed
+off: its sign-off (run 47) leaves one DRC marker and its cell area and power
+goals open. Release 1.1 (commit ab11579) is the last signed-off release, and
+its notes are at that commit. Figures come from run 47 (``make record`` at
+commit 94e3edc) unless a section names another run.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The abstract drops in for 1.0's: the outline, every pin with its layer,
-position and shape, the pin order and the TopMetal1 supply pattern are the
-same (``make compare-views``). The function, the latencies and the port
-budgets are the same. What changes for the chip:
+The abstract drops in for 1.1's and 1.0's: the outline, every pin with its
+layer, position and shape, the pin order and the TopMetal1 supply pattern
+are the same (``make compare-views``, run 47). The function and latencies are
+the same. What changes for the chip:
 
-* The clock arrives later inside the block. The mean ``core_clk`` arrival
-  over every flop is 3.10 ns at the slow corner and 1.21 ns at the fast one
-  (1.0: 1.89 and 0.82 ns), because the clock tree now uses smaller buffers,
-  which halved its power. Your tree must lead the block's clock pins by the
-  new figures (see Clocks).
-* Balance the block's clock pins by the mean register arrival given here,
-  not by the models' ``max_clock_tree_path``. In 1.0 the two lay within
-  0.08 ns of each other; in 1.1 ``max_clock_tree_path`` of ``core_clk`` is
-  0.53 ns later at the slow corner and 0.23 ns later at the fast one, and a
-  tree balanced by it leaves outputs short of hold at your side (see Liberty
-  models against the budgets).
-* Workload power is 57.85 mW (1.0: 70.85 mW), and the static IR drop 0.100%
-  on VDD and 0.094% on VSS (1.0: 0.139% and 0.147%).
-* The block has 4348 flops (1.0: 4342), and chains 0 to 6 hold 592 each
-  (1.0: 592 and 591).
-* Setup margin is 0.064 ns and hold margin 0.044 ns (1.0: 0.061 and
-  0.003 ns).
-
-Standard-cell Liberty revision
-------------------------------
-
-Release 1.1's sign-off and its timing models in ``views/`` use the flow
-platform's copy of the IHP SG13G2 standard-cell Liberty, revision 0.1.3.
-Time the block with the same revision, or allow for the figures below. The
-kit installed beside the flow ships revision 0.1.4 of the same 84 cells,
-with other pin capacitances and slower timing tables for, among others, the
-a21oi, a22oi, o21ai, nand4, nor4, flop and scan-flop cells. Timed with
-0.1.4, release 1.1's layout reads (run 36, sign-off's timing and power
-checks on the layout that make rebuilds from commit b86b64e):
-
-* setup -0.0945 ns at the slow corner in the functional mode, on four
-  internal endpoints (three at the partial store's write register from the
-  MAC array's preload flag, one at the snapshot ingest's occupancy count
-  from ``snap_tvalid``), 0.262 ns in all; the block's internal paths then
-  close at 7.24 ns (138 MHz) at that corner rather than 7.142 ns;
-* hold +0.0224 ns at the fast corner, and the output setup of
-  ``mat_tdata[59]`` +0.040 ns against its budget;
-* the clock arrivals and port skew unchanged to 1 ps, so the clock figures
-  below stand;
-* workload power 58.97 mW (+1.12 mW, mostly in the MAC array's
-  combinational logic).
-
-Release 1.2, a timing ECO on 1.1's layout for revision 0.1.4, is not
-released. Its best result (runs 44 and 45) reads setup -0.0176 ns at the
-slow corner, on the ingest's occupancy count from ``snap_tvalid``, hold
-+0.0211 ns and 58.97 mW, with the same abstract and pin order and clock
-figures within 3 ps of 1.1's (``make clock-report``, run 45). Until a
-release is signed off at 0.1.4, the models in ``views/`` are 1.1's at
-0.1.3.
+* Each reset pin is sampled on its own clock. A domain enters reset on the
+  second edge after its pin falls, so a reset acts only while its clock
+  runs, and every stream, AHB, interrupt and BIST output changes on an edge
+  of its own clock when a reset starts or ends (see Resets).
+* A register write made while only the core is in reset now reaches the
+  core after the reset, and a frame never runs with counts that did not
+  stand in the registers with ``CTRL.ENABLE`` = 1.
+* ``scan_en`` is timed in scan shift with its 16 ns budget, rising and
+  falling.
+* The sign-off and the timing models in ``views/`` use the kit's
+  standard-cell Liberty, revision 0.1.4 (1.1: the flow platform's 0.1.3).
+* The mean ``core_clk`` arrival over every flop is 3.27 ns at the slow corner
+  and 1.28 ns at the fast one (1.1: 3.10 and 1.21 ns), and the models'
+  ``max_clock_tree_path`` lies 1.27 ns and 0.42 ns after it (1.1: 0.53 and
+  0.23 ns), because the partial banks' read registers are clocked up to
+  1.5 ns after the mean. Balance the block's clock pins by the mean arrival
+  (see Clocks).
+* Workload power is 59.65 mW (1.1: 57.85 mW), and the static IR drop 0.093%
+  on the worse rail (1.1: 0.100%).
+* The block has 4360 flops (1.1: 4348), and chains 0 to 6 hold 593 or 594
+  (1.1: 592 each).
+* Setup margin is 0.081 ns and hold margin 0.049 ns at revision 0.1.4 (1.1:
+  0.064 and 0.044 ns at 0.1.3).
 
 Views
 -----
@@ -145,41 +120,42 @@ the block's pins. In scan shift the chains do not cross domains, and the two
 final database with extracted parasitics and the 5% derates. A port register
 is a flop whose data, scan data or scan enable input is reached from an input
 port other than a clock, or whose output reaches an output port. The arrival
-of a pin is the midpoint of its early and late arrival. On run 34's layout:
+of a pin is the midpoint of its early and late arrival. On run 47's layout:
 
 ============== ======== ============= ================================== ========== ============
 Clock          Corner   Port          Insertion delay, min / mean / max  Skew       Mean over
                         registers     (ns)                               (ns)       every flop
                                                                                     (ns)
 ============== ======== ============= ================================== ========== ============
-``core_clk``   slow     968 of 4144   2.704 / 3.062 / 3.287              0.583      3.096
-``core_clk``   fast     968 of 4144   1.051 / 1.197 / 1.277              0.226      1.206
-``fabric_clk`` slow     180 of 204    1.052 / 1.089 / 1.182              0.129      1.090
-``fabric_clk`` fast     180 of 204    0.425 / 0.442 / 0.488              0.063      0.442
+``core_clk``   slow     968 of 4156   2.853 / 3.249 / 3.877              1.024      3.273
+``core_clk``   fast     968 of 4156   1.107 / 1.274 / 1.445              0.338      1.276
+``fabric_clk`` slow     181 of 204    1.050 / 1.096 / 1.272              0.221      1.110
+``fabric_clk`` fast     181 of 204    0.426 / 0.446 / 0.517              0.091      0.451
 ============== ======== ============= ================================== ========== ============
 
 The constraints count every port delay from the mean arrival over every flop
 of the clock (the last column), so your clock tree should reach the block's
-clock pins earlier than your own registers by that figure: 3.10 ns at the
-slow corner and 1.21 ns at the fast one on ``core_clk``, 1.09 ns and
-0.44 ns on ``fabric_clk``. Balanced that way, every arc meets its budget,
+clock pins earlier than your own registers by that figure: 3.27 ns at the
+slow corner and 1.28 ns at the fast one on ``core_clk``, 1.11 ns and
+0.45 ns on ``fabric_clk``. Balanced that way, every arc meets its budget,
 as sign-off's timing of the constraints shows (see Liberty models against
 the budgets).
 
 Do not balance by the models' ``max_clock_tree_path``, the latest leaf of
-each clock: on ``core_clk`` it is 3.63 ns at the slow corner and 1.43 ns at
-the fast one, 0.53 ns and 0.23 ns later than the mean, because the tree
-clocks its latest flops well after the mean.
-``fabric_clk``'s lies within 0.03 ns of its mean (1.10 and 0.46 ns). A
-tree builder that reads the insertion delay of a macro from that attribute
-must be given the mean figures instead, for example as a pin insertion delay
-on each clock pin. ``min_clock_tree_path``, the earliest leaf, is 1.50 ns
-and 0.57 ns on ``core_clk`` and 0.97 ns and 0.34 ns on ``fabric_clk``.
+each clock: on ``core_clk`` it is 4.54 ns at the slow corner and 1.70 ns at
+the fast one, 1.27 ns and 0.42 ns later than the mean, because the partial
+banks' read registers sit on the bank branch up to 1.5 ns after the mean to
+take the SRAMs' read data. ``fabric_clk``'s lies within 0.08 ns of its mean
+(1.19 and 0.49 ns). A tree builder that reads the insertion delay of a macro
+from that attribute must be given the mean figures instead, for example as
+a pin insertion delay on each clock pin. ``min_clock_tree_path``, the
+earliest leaf, is 1.46 ns and 0.61 ns on ``core_clk`` and 0.95 ns and
+0.39 ns on ``fabric_clk``.
 
 The eight SRAM macros are clocked ahead of the registers. Their lead, the mean
 arrival over every flop less the arrival at the macro's clock pin, is
-1.28 to 1.34 ns at the slow corner and 0.46 to 0.49 ns at the fast corner
-(1.0: 0.52 to 0.71 ns and 0.17 to 0.31 ns).
+1.13 to 1.56 ns at the slow corner and 0.39 to 0.59 ns at the fast corner
+(1.1: 1.28 to 1.34 ns and 0.46 to 0.49 ns).
 The lead is built into the clock tree. It serves the read path, because the
 macros' clock-to-output at the slow corner (5.32 ns) leaves little of the
 period for the wire to the read registers, and it meets most of the macro
@@ -320,7 +296,10 @@ neighbour the period less the arc; an input's hold arc asks the neighbour to
 hold its data that long after its edge; and an output's fastest
 clock-to-output arc says when the output first changes after the
 neighbour's edge, which must not come before it (the minimum output delay is
-0 ns). On run 34's models:
+0 ns). On release 1.1's models (run 34), which this table has not been
+redone for; on run 47's models ``make port-budgets`` reads 189 arcs short
+from the clock pin, 7 from ``max_clock_tree_path`` and none from the mean
+register arrival:
 
 =============================== ================ =================== ===================
 Arcs short of their budget      From the clock   From                From the mean
@@ -386,8 +365,8 @@ die's south edge, and the VSS straps at each multiple of 100 um, so the two
 nets alternate every 50 um (15 VDD and 14 VSS straps, 315 and 294 crossings).
 
 The block's static IR drop on the sustained workload, fed only at those
-crossings, is 1.20 mV (0.100%) on VDD and 1.13 mV (0.094%) on VSS (sign-off
-``ir``, run 34). If your straps are farther apart, or miss any pin, the
+crossings, is 1.11 mV (0.093%) on VDD and 1.08 mV (0.09%) on VSS (sign-off
+``ir``, run 47). If your straps are farther apart, or miss any pin, the
 analysis no longer holds and must be run again with your pitch
 (``make power-sources`` writes the feed points).
 
@@ -396,8 +375,10 @@ shared out. The block takes 0.5% (6 mV) of it, counted from the crossings,
 and uses a fifth of that. The remaining 2.5% (30 mV) is yours, from
 the pads to the crossings over the block.
 
-Power at the sustained workload is 57.85 mW at the typical corner (1.20 V,
-25 C), from sign-off's ``power`` check on run 34 (1.0: 70.85 mW). The activity comes from the
+Power at the sustained workload is 59.65 mW at the typical corner (1.20 V,
+25 C), from sign-off's ``power`` check on run 47 (1.1: 57.85 mW, 1.0:
+70.85 mW), 8.19 mW of it in the clock network and 9.59 mW in the SRAMs. The
+split by unit below is release 1.1's (run 34) and has not been redone. The activity comes from the
 testbench's workload run (``+test=workload``, 4.69 ms at 20 cycles per
 snapshot, ``core_clk`` at 7.142 ns and ``fabric_clk`` at 10 ns) on the final
 netlist, simulated without cell delays, so glitch power is left out. The
@@ -419,7 +400,8 @@ Fill and density
 
 The block carries filler cells in its rows but no Activ, GatPoly or metal
 fill, and sign-off's DRC does not check density. The kit's density deck, run
-once on run 34's GDS, reads these densities over the whole block::
+once on release 1.1's GDS (run 34), and not on run 47's, reads these
+densities over the whole block::
 
     python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
         --path=build/arlon_cov/views/arlon_cov.gds --topcell=arlon_cov \
@@ -450,12 +432,12 @@ Scan
 ----
 
 The block is full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-all non-inverting and with every one of its 4348 flops on a chain:
+all non-inverting and with every one of its 4360 flops on a chain:
 
 ======== ================ ===========
 Chain    Clock            Length
 ======== ================ ===========
-0 to 6   ``core_clk``     592 each
+0 to 6   ``core_clk``     594 (3, 6: 593)
 7        ``fabric_clk``   204
 ======== ================ ===========
 
@@ -465,7 +447,7 @@ In scan shift:
   gate.
 * ``test_mode`` is high, so the reset pins drive their flops directly. Hold
   ``core_rst_n`` and ``fabric_rst_n`` high during shift.
-* Both clocks run at 25 MHz, so a full load takes 592 cycles.
+* Both clocks run at 25 MHz, so a full load takes 594 cycles.
 
 The two pass-through stages are on the chains, so ``cube_out_*`` carries scan
 data during shift. Keep the cube memory from writing while the chip is in test.

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+arlon_cov 1.3, not signed off
+-----------------------------
+
+Release 1.3 is release 1.1's design with three faults of the resets and the
+settings crossing mended, the scan enable timed in scan shift, and a new
+layout from the RTL through every stage at the kit's standard-cell Liberty,
+revision 0.1.4, which the locked limits time. It is not yet signed off: ``make record`` on its layout (run 47,
+commit 94e3edc, ``runs/resets_1_3.rst``) ended::
+
+    SIGNOFF FAIL arlon_cov (not signed off): 27 passed; failed: drc, slack, rebuilt, goals; not applicable: frozen, levels, record
+
+Slack and rebuilt failed only on release 1.2's pending rows and views, and
+pass on the same build with the head's (a partial run after commit
+fec580a). DRC (one Metal2 spacing marker) and two goals (cell area and
+power) stay open, each on the pending list; a whole run at the head was not
+made, and would end in SIGNOFF OPEN if nothing else changed. Release 1.1
+(commit ab11579) stays the release.
+
+What changed
+~~~~~~~~~~~~
+
+* The core ignores the settings of the first transfer that it acknowledges
+  after its own reset, and takes them from the next one. The register side
+  keeps ``req`` high through a core reset, so that transfer could carry
+  values loaded before the reset: a block disabled during a core reset took
+  a frame after it, and a frame ran with counts that had been rewritten
+  during the reset, or with a pair that stood in the registers for one bus
+  cycle.
+* The ingest registers the core's counts beside its copy of the enable and
+  takes that pair at a frame mark, so a mark never takes counts that did not
+  stand with ``CTRL.ENABLE`` = 1. It used to accept a mark with counts 1 x 1
+  in the cycle in which the core fell back to disabled at a fabric reset.
+* Both reset synchronizers sample their pin on two edges in and out of
+  reset, so each domain enters reset on a clock edge. The registers behind
+  ``snap_tready``, the output buffer's valid flags, pointers and beat count,
+  ``bist_rdata`` and ``irq`` clear synchronously, and ``snap_tready`` and
+  ``mat_tvalid`` are gated by the synchronized reset. Every stream, AHB,
+  interrupt and BIST output then moves on an edge of its own clock through
+  timed paths, where a reset pin used to reach them through clear arcs and
+  gates at moments that nothing timed. A reset now acts only while its clock
+  runs.
+* The shift constraints no longer hold ``scan_en`` constant, so its 16 ns
+  budget is timed into every scan enable and clock-gate test enable, rising
+  and falling. The routed ECO repairs that path's hold and the reset pins'
+  hold into their synchronizers, which only the shift mode times, and runs a
+  second round on the first one's extraction.
+* Every flow stage reads the kit's Liberty 0.1.4. The library ECO of release
+  1.2 on 1.1's layout is gone from the head, since the changed RTL no longer
+  rebuilds that layout; commit 47e6de4 still builds it.
+* The testbench checks that no port output moves between edges of its clock,
+  holds the stimulus until a core reset has taken effect, and ends the
+  core_reset and fabric_reset runs with directed cases of settings across
+  resets. ``make reset-timing`` reports the paths from each synchronized reset
+  to the outputs and from ``scan_en`` in shift, and fails on a planted fault.
+
+What it gained
+~~~~~~~~~~~~~~
+
+======================================= ============== ================
+Figure                                  1.3 (run 47)   Goal
+======================================= ============== ================
+Setup slack, slow, at Liberty 0.1.4     +0.0813 ns     +0.061 at least
+Hold slack, every corner and mode       +0.0489 ns     +0.003 at least
+Standard-cell area                      656,804 um2    652,000 at most
+Power at the workload (estimate)        59.651 mW      59.55 at most
+DRC markers                             1              0
+======================================= ============== ================
+
+Setup at revision 0.1.4 is met, which the library ECO of 1.2 could not do
+on 1.1's held clock tree (-0.0176 ns); area and power are 0.74% and 0.17%
+over their goals.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* One DRC marker (M2.b, Metal2 spacing) at (373.92, 1081.75), between two
+  cells of the synthesized logic, at the same place in runs 46 and 47; its
+  cause was not read.
+* Cell area and power over their goals; no recovery was tried on this
+  layout.
+* The flow and sign-off read the worst setup path (``mat_tready`` into the
+  output buffer's read pointer, whose clock the ECO delays) 0.067 ns apart.
+* Release 1.1's record stays in ``runs/signoff.csv``.
+
 arlon_cov 1.2, not released
 ---------------------------
 
@@ -16,10 +100,8 @@ what limits them. Sign-off of the ECO's result::
 
     SIGNOFF FAIL arlon_cov (not signed off): 30 passed; failed: slack, rebuilt, goals; not applicable: levels
 
-Each of the three failures is on the pending list at the head: the setup
-slack, the setup goal, and the two timing models that stay 1.1's. No
-sign-off run was made at the head, whose changes after afb62eb are the
-pending list, a picture fix and documents.
+Each of the three failures was on the pending list at commit 47e6de4, the
+last commit of 1.2's work, which still builds its ECO.
 
 What changed
 ~~~~~~~~~~~~

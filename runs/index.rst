@@ -55,6 +55,8 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 43    12b4a5e     ECO          -0.0390  n/a      n/a      0         0     n/a        `library_eco_1_2.rst`
 44    388cbe5     sign-off     -0.0176  -0.0195  +0.0211  0         9,600 645,649    `library_eco_1_2.rst`
 45    afb62eb     sign-off     -0.0176  -0.0195  +0.0211  0         0     n/a        `library_eco_1_2.rst`
+46    99d4d62     sign-off     +0.1602  0        +0.0490  0         1     656,770 ~  `resets_1_3.rst`
+47    fec580a     record       +0.0813  0        +0.0489  0         1     656,804    `resets_1_3.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -100,3 +102,12 @@ command's: run 44 from a fresh clone, run 45 from a fresh clone whose build
 folder held run 44's results of release 1.1's stages. Their DRC column is
 sign-off's routing check (run 44's markers are the patches that its ECO
 dropped).
+
+Runs 46 and 47 build release 1.3 from the RTL through every stage at the
+kit's Liberty revision 0.1.4 (``resets_1_3.rst``), in a worktree at eight
+threads, whose stage inputs equal the commit named. Run 46's figures are
+``make signoff``'s from that build folder, after four trials of its ECO that
+the record describes. Run 47 reran the ECO and the final stage on run 46's
+routed database and was judged by ``make record``, whose figures were not
+kept. Their DRC column is sign-off's DRC marker count. Run 46's area is
+sign-off's 6.5677e+05 um2, shown to the ten.

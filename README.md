@@ -8,44 +8,39 @@ L = 3, and sends each finished matrix to the angle solver as exact 32-bit sums.
 It is hardened as one flat block (`arlon_cov`) on IHP SG13G2 with a 140 MHz
 core clock, a 100 MHz register clock, eight SRAM macros and about 38,000 cells.
 
-![Routed block](runs/routed_run33.png)
+![Routed block](runs/routed_run47.png)
 
-The block is signed off and released as 1.1 at commit ab11579. `make release`
-from a fresh clone of that commit (run 35, in one invocation) ends in
-`SIGNOFF PASS arlon_cov: 32 passed; not applicable: frozen, levels`, with the floorplan check and every own check passing on its
-final design, and holds the figures to `runs/signoff.csv`, which run 34
-(`make record` from a fresh clone of commit f17ba41) wrote from the same
-layout. Release 1.1 recovers area and power at the same frequency, in the
-same outline, with the same pins, supply pins, function and latencies:
-8.5% less cell area, 18% less power at the workload, and no margin given
-away. The [release notes](doc/release_notes.rst) list what each release
-holds, what changed, and every check that it leaves partial; the
-[integration notes](doc/integration.rst) say what changes for the chip.
+The head is release 1.3, which is not yet signed off. It mends the settings
+crossing after a reset of either domain, takes both resets on clock edges so
+that no port output moves at an untimed moment, times `scan_en` in scan
+shift, and lays the block out again from the RTL at the kit's standard-cell
+Liberty, revision 0.1.4, which the locked limits time. `make record` on that
+layout (run 47, [runs/resets_1_3.rst](runs/resets_1_3.rst)) meets setup
+(+0.0813 ns at the slow corner, goal +0.061), hold, LVS, the clock, crossing
+and electrical checks, and every bench, gate-level and own check, but ends
+in `SIGNOFF FAIL` on one DRC marker and on the cell area and power goals.
+Those three stay open on the pending list (`signoff/pending`); the other
+failures of that run, two stale pending rows and the committed views, are
+mended at the head (a partial run after commit fec580a).
 
-Release 1.1 is signed off against the flow platform's copy of the kit's
-standard-cell Liberty, revision 0.1.3, as release 1.0 was. The locked
-limits now time the standard cells with the kit's revision 0.1.4, whose
-cells are slower, and timed with it 1.1's layout misses setup at the slow
-corner by 0.0945 ns (run 36). Release 1.2 is that library update as a
-timing ECO on 1.1's routed database (`eco/library_update.tcl`, judged by
-`signoff/arlon_cov_eco.toml`). It is not released: its best result, run 45
-(`make signoff` at commit afb62eb), reads -0.0176 ns of setup at the slow
-corner, short of both the 0 ns limit and the +0.061 ns goal, after seven ECO attempts
-(runs 37 to 43, [runs/library_eco_1_2.rst](runs/library_eco_1_2.rst)).
-Under the rule of three well-founded attempts those misses are listed in
-`signoff/pending` with their best figure and what limits them, and 1.1
-stays the release. `make signoff` at the head builds and judges the ECO;
-release 1.1 builds from ab11579.
+Release 1.1 at commit ab11579 stays the release: `make release` from a fresh
+clone of that commit (run 35) ends in `SIGNOFF PASS arlon_cov: 32 passed;
+not applicable: frozen, levels`, against the flow platform's older Liberty,
+revision 0.1.3. Release 1.2, a library ECO on 1.1's layout, was not released
+(best setup -0.0176 ns at 0.1.4) and builds from commit 47e6de4; release 1.0
+builds from 95f9102. The [release notes](doc/release_notes.rst) list what
+each release holds and leaves open, and the [integration
+notes](doc/integration.rst) describe the block at the head.
 
-Release 1.0 stays buildable from its commit, 95f9102 (run 14,
-[runs/release_1_0.rst](runs/release_1_0.rst)). The RTL was frozen at commit
-e1ea728 (L = 3), which fixed the outline at 46% starting utilization; the
-changes made since then, each with its reason, are listed in the
-specification.
+The RTL was frozen at commit e1ea728 (L = 3), which fixed the outline at 46%
+starting utilization; the changes made since then, each with its reason,
+are listed in the specification.
 
 ## Targets and results
 
-Release 1.1's figures come from run 34 (`make record` from a fresh clone at
+Release 1.3's figures come from run 47 (`make record` at commit 94e3edc on
+run 47's build, [runs/resets_1_3.rst](runs/resets_1_3.rst)). Release 1.1's
+figures come from run 34 (`make record` from a fresh clone at
 commit f17ba41, [runs/recovery_1_1.rst](runs/recovery_1_1.rst)) and release
 1.0's from run 13 (`make record` at commit d792181,
 [runs/closure_runs.rst](runs/closure_runs.rst)), unless a cell says
@@ -54,31 +49,32 @@ at commit ab11579 for 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)),
 run 14 at 95f9102 for 1.0 ([runs/release_1_0.rst](runs/release_1_0.rst)).
 Power and IR drop rest on the SRAMs' Liberty views, so they are estimates.
 
-| Target | Specification | Release 1.2 ECO, not released | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
+| Target | Specification | Release 1.3, not signed off | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; **not signed off** (`SIGNOFF FAIL` in runs 44 and 45) | run 45, afb62eb | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
-| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | 645,649 um2 (652,000 at most in 1.2) | sign-off `placement`, `goals`, run 44, 388cbe5 | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
-| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | 58.97 mW (59.55 at most in 1.2: 58.968 for 1.1's layout at 0.1.4, plus 1%) | sign-off `power`, `goals`, run 44, 388cbe5 | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
-| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | **-0.0176 ns, missed** (+0.061 at least in 1.2; 1.1's layout reads -0.0945 ns at 0.1.4, run 36) | sign-off `slack`, run 45, afb62eb; pending | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
-| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0211 ns | sign-off `slack`, run 45, afb62eb | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
-| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 44, 388cbe5 | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
-| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 44, 388cbe5 | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 (no RTL change) | sign-off `mutants`, run 44, 388cbe5 | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.56% of branches (no RTL change) | sign-off `coverage`, run 44, 388cbe5 | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
-| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,160 after synthesis (1.1's netlist); the ECO adds 17 and resizes 12 | synthesis, `frozen`, run 44, 388cbe5 | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
-| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 44, 388cbe5 | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
-| Starting utilization | 46%, which fixes the outline at RTL freeze | the same as 1.1 | own outline check, run 44, 388cbe5 | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
-| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 44, 388cbe5; sign-off `rebuilt` (abstract, pin order), run 45, afb62eb | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
-| Port skew, clock slew | sign-off clocks check | pass; port skew 0.62 ns, clock slew 121 ps; the clock tree is held (`frozen`) | sign-off `clocks`, run 44, 388cbe5; `clocks`, `frozen` pass in run 45, afb62eb | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
-| Clock insertion delay and skew at the port registers | measured | core_clk 2.707 to 3.290 ns (skew 0.583) slow, 1.052 to 1.277 ns (0.225) fast; fabric_clk 1.054 to 1.181 ns (0.127) slow, 0.425 to 0.487 ns (0.062) fast: within 3 ps of 1.1's, on the same tree timed at 0.1.4 | `make clock-report`, run 45, afb62eb | core_clk 2.704 to 3.287 ns (skew 0.583) slow, 1.051 to 1.277 ns (0.226) fast; fabric_clk 1.052 to 1.182 ns (0.129) slow, 0.425 to 0.488 ns (0.063) fast | `make clock-report`, run 34, f17ba41 | core_clk 1.646 to 2.139 ns (0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | run 13, d792181 |
-| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 45, afb62eb | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
-| Global-route overflow | 0 | 0 on each round's incremental route | run 45, afb62eb | 0 | run 34, f17ba41 | 0 | run 13, d792181 |
-| Static IR drop | 3% per rail | 0.101% on the worse rail (estimate) | sign-off `ir`, run 44, 388cbe5 | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
-| Antennas | none | none | sign-off `antenna`, run 45, afb62eb | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
-| DRC | clean | 0 violations; sign-off's routing check passed (run 44 failed both, with 9,600 and 41,416 minimum-area markers from the router patches that its ECO dropped) | sign-off `drc`, `routing`, run 45, afb62eb | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 45, afb62eb | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
-| Equivalence to synthesis and RTL | proved | pass | sign-off `equiv`, run 45, afb62eb; `rtl`, run 44, 388cbe5 | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
-| Planted faults | each caught | 9 of 9 | sign-off `faults`, run 44, 388cbe5 | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
+| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; **not signed off** (`SIGNOFF FAIL` in run 47: DRC, area and power goals open) | run 47, 94e3edc | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
+| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | **656,804 um2, over the 652,000 at most set for 1.2** (pending) | sign-off `placement`, `goals`, run 47, 94e3edc | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
+| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | **59.65 mW, over the 59.55 at most set for 1.2** (pending); clock network 8.19, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 47, 94e3edc | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
+| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.0813 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, run 47, 94e3edc | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
+| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0489 ns | sign-off `slack`, run 47, 94e3edc | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
+| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 47, 94e3edc | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
+| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items, with the directed reset cases), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 47, 94e3edc | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants`, run 47, 94e3edc | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | sign-off `coverage`, run 47, 94e3edc | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
+| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,304 after synthesis (33,688 without buffers and ties), 4,360 flops | synthesis, run 47, 94e3edc | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
+| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 47, 94e3edc | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
+| Starting utilization | 46%, which fixes the outline at RTL freeze | 46.3% with the current netlist on the same outline | floorplan, own outline check, run 47, 94e3edc | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
+| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 47, 94e3edc | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
+| Port skew, clock slew | sign-off clocks check | pass; port skew 0.72 ns, clock slew 116 ps; the partial banks' read registers are listed as clocked apart | sign-off `clocks`, run 47, 94e3edc | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
+| Clock insertion delay and skew at the port registers | measured | core_clk 2.853 to 3.877 ns (skew 1.024) slow, 1.107 to 1.445 ns (0.338) fast; fabric_clk 1.050 to 1.272 ns (0.221) slow, 0.426 to 0.517 ns (0.091) fast | `make clock-report`, run 47, 94e3edc | core_clk 2.704 to 3.287 ns (skew 0.583) slow, 1.051 to 1.277 ns (0.226) fast; fabric_clk 1.052 to 1.182 ns (0.129) slow, 0.425 to 0.488 ns (0.063) fast | `make clock-report`, run 34, f17ba41 | core_clk 1.646 to 2.139 ns (0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | run 13, d792181 |
+| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 47, 94e3edc | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
+| Global-route overflow | 0 | 0 after the routing stage's final global route | run 46, 99d4d62 | 0 | run 34, f17ba41 | 0 | run 13, d792181 |
+| Static IR drop | 3% per rail | 0.093% on the worse rail (estimate) | sign-off `ir`, run 47, 94e3edc | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
+| Antennas | none | none | sign-off `antenna`, run 47, 94e3edc | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
+| DRC | clean | **1 marker (M2.b)**, pending; the router reported none | sign-off `drc`, run 47, 94e3edc | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 47, 94e3edc | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
+| Equivalence to synthesis and RTL | proved | pass (44 of 15,747 RTL points by random cycles) | sign-off `equiv`, `rtl`, run 47, 94e3edc | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
+| Planted faults | each caught | 10 of 10 | sign-off `faults`, run 47, 94e3edc | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
+| Reset and scan enable paths | outputs move only at timed moments; `scan_en` timed in shift | each synchronized reset times into the outputs that it gates (worst +0.247 ns setup, snap_tready) and reaches none of them through a clear arc; scan_en +14.48 ns setup, +0.177 ns hold in shift | `make reset-timing`, run 47, 94e3edc | not timed (resets through clear arcs, scan_en held) | | not timed | |
 
 Run records are in [runs/](runs/index.rst).
 
@@ -86,50 +82,54 @@ Run records are in [runs/](runs/index.rst).
 
 Closed: the RTL at full size (L = 3), its freeze and the changes since then,
 among them 1.1's five clock gates with their review and a lockstep test
-against 1.0's RTL, the reference model and its vectors, the self-checking
-testbench (twelve runs, bit-exact, 20 cycles per snapshot, also on both
-netlists) with the directed cases of the second design review and the BIST
-latency of n + 5, coverage and the mutant bars, the four-state reset check
-with all eight bits of `mat_tuser`, the scan shift simulation through all
-eight chains, the two fixed latencies (pass-through repeaters accepted, a
-gate or a reset refused), the frozen outline, equivalence, crossings, the
-clock tree with the SRAMs clocked early, zero-overflow routing with no
-router marker and no antenna violation, setup and hold at every corner in
-both modes, the electrical limits, DRC, LVS, static IR drop, the record of
-the figures, the hand-off views that `make views` writes, with the
-abstract, both timing models and the pin order committed in `views/` and
-held to the rebuilt ones, the abstract and pin order held equal to 1.0's,
-the [integration notes](doc/integration.rst), release 1.0 (run 14) and
-release 1.1 (run 35), with every 1.1 target met.
+against 1.0's RTL (with 1.3's functional changes applied to it), and 1.3's
+settings crossing after resets and resets taken on clock edges; the
+reference model and its vectors; the self-checking testbench (twelve runs,
+bit-exact, 20 cycles per snapshot, also on both netlists) with the directed
+cases of the second design review, the BIST latency of n + 5, the settings
+across core and fabric resets, and the check that no port output moves
+between clock edges; coverage and the mutant bars; the four-state reset
+check with all eight bits of `mat_tuser`; the scan shift simulation through
+all eight chains; the two fixed latencies (pass-through repeaters accepted,
+a gate or a reset refused); the frozen outline; equivalence and crossings;
+the clock tree with the SRAMs clocked early; zero-overflow routing with no
+router marker and no antenna violation; setup and hold at every corner in
+both modes at the kit's Liberty 0.1.4, with `scan_en` timed in shift and
+the reset paths into the outputs timed (`make reset-timing`); the
+electrical limits, LVS and static IR drop; the hand-off views that
+`make views` writes, with the abstract, both timing models and the pin
+order committed in `views/` (run 47's) and held to the rebuilt ones, the
+abstract and pin order held equal to 1.0's; the [integration
+notes](doc/integration.rst); release 1.0 (run 14) and release 1.1 (run 35),
+with every 1.1 target met.
 
 Open:
 
-- Release 1.2 is not released. Its library ECO reaches -0.0176 ns of
-  setup at the slow corner with the kit's Liberty 0.1.4 (run 45), short of
-  the 0 ns limit and of the +0.061 ns goal; both misses lie on the input
-  path from `snap_tvalid` to the snapshot ingest's occupancy count, whose
-  registers the held clock tree clocks 0.3 to 0.45 ns early. Seven attempts
-  missed (runs 37 to 43), so the setup slack and the setup goal are listed
-  in `signoff/pending` with that figure, with the two timing models, which
-  stay 1.1's. Release 1.1 is signed off against revision 0.1.3 only, and
-  reads -0.0945 ns with 0.1.4 (run 36); the integration notes give its
-  figures at 0.1.4.
-- Setup has 0.064 ns of margin, 3 ps over 1.1's target, on the path from
-  the `snap_tvalid` input to the snapshot ingest's occupancy count. The
-  flow's extraction after the ECO reads it 14 ps optimistic (run 33).
-- The clock now arrives later inside the block (mean `core_clk` arrival
-  3.10 ns at the slow corner, 1.89 ns in 1.0), and the models'
-  `max_clock_tree_path` lies 0.53 ns after that mean. The 1.2 ECO holds the
-  clock tree, so this stays open there too (with the ECO's models at 0.1.4 it lies 0.55 ns after the mean arrival of 3.096 ns at the slow corner and 0.24 ns after 1.206 ns at the fast one, run 45). A chip that balances
-  the block's clock pins by that attribute, as 1.0's notes allowed, leaves
-  the pass-through and other outputs short of hold at the neighbour (up to
-  0.17 ns at the fast corner) and two snapshot inputs 23 ps short of their
-  setup budget; balanced by the mean arrival, every port meets its budget.
-  The integration notes give the figures (`make port-budgets`).
-- Two mutants survive without changing any port: the control mutant in the
-  partial store (line 109), as in 1.0, and `u_link_core.drop_count[25]`
-  stuck at 0, a bit that the bench's runs never reach.
-- Read against the budgets from the clock pin, the timing models leave 114
+- Release 1.3 is not signed off. Run 47's sign-off leaves one DRC marker
+  (M2.b, Metal2 spacing, at (373.92, 1081.75) between two cells of the
+  synthesized logic, at the same place in runs 46 and 47, whose cause was
+  not read), cell area at 656,804 um2 against the 652,000 at most set for
+  1.2, and power at 59.65 mW against 59.55. All three are in
+  `signoff/pending`; no area or power recovery was tried on the new layout.
+  No whole sign-off run was made at the head.
+- The flow and sign-off read run 47's worst setup path (`mat_tready` into
+  the output buffer's read pointer, whose clock the ECO delays) 0.067 ns
+  apart; the cause was not read.
+- The flow repairs the shift mode only in its routed ECO (the hold of
+  `scan_en` and of the reset pins into their synchronizers); earlier stages
+  hold `scan_en` at 0.
+- `runs/signoff.csv` is still release 1.1's record, so `make release` at
+  the head would compare with 1.1's figures.
+- The models' `max_clock_tree_path` of `core_clk` lies 1.27 ns after the
+  mean register arrival at the slow corner (4.544 against 3.273 ns) and
+  0.42 ns at the fast one, because the partial banks' read registers are
+  clocked late on purpose. A chip that balances the block's clock pins by
+  that attribute leaves outputs short of hold at the neighbour (109 output
+  hold arcs at the slow corner); balanced by the mean arrival, every port
+  meets its budget (`make port-budgets`, run 47).
+- One mutant survives without changing any port: the control mutant in the
+  partial store (line 109), as in 1.0.
+- Read against the budgets from the clock pin, the timing models leave 189
   setup and output arcs and nearly every input's hold short, because every
   arc contains the block's clock insertion delay.
 
@@ -160,21 +160,19 @@ runs the project's own checks (scan shift simulation, fixed latencies with
 the repeater edit, outline, lockstep against 1.0's RTL, the abstract and pin
 order against 1.0's with its fault target, four-state reset).
 
-`make signoff` builds everything, release 1.1's stages and then the
-library ECO on their result (`make library-eco`, `make library-finish`),
-runs the whole sign-off with `signoff/arlon_cov_eco.toml`, and then the
-floorplan check and the own checks on the ECO's result, even when sign-off
-or one of them fails; any failure fails the target. `make eco-analysis`
-times release 1.1's layout at both Liberty revisions, and `make
-eco-picture` draws where the ECO's cells went. Its run time depends on the machine. It took
-about an hour and three quarters with eight threads on the machine of runs
-13 and 14, half an hour of it in the sign-off's DRC (run 13), and the release
-run, whose DRC leaves out the kit's extra rules, took an hour and a half
-(run 14). For 1.1, `make record` took about 1 h 27 min (run 34) and
-`make release` 1 h 8 min (run 35) on the same machine. A fresh clone of
-commit c29bd22 took 2 h 43 min on another machine, 50 min of it in DRC,
-and `make signoff` with the library ECO took 4 h 4 min from a fresh clone
-of commit 388cbe5 on a third machine (run 44), 58 min of it in DRC.
+`make signoff` builds everything from the RTL (the routed ECO runs in two
+rounds, then the shift check), runs the whole sign-off with
+`signoff/arlon_cov.toml`, and then the floorplan check, the own checks and
+`make reset-timing` on the final design, even when sign-off or one of them
+fails; any failure fails the target. `make reset-timing` times each
+synchronized reset into the outputs that it gates or clears, lists any
+output that a reset reaches through a clear arc, and times `scan_en` in
+shift. Its run time depends on the machine. For 1.1, `make record` took
+about 1 h 27 min (run 34) and `make release` 1 h 8 min (run 35) on one
+machine; on this one, the stages of run 46 took about 45 minutes from
+synthesis to the routed design (eight threads from the clock tree on), the
+two ECO rounds and the final stage of run 47 about 20 minutes, and run 47's
+sign-off about 30 minutes, 19 of them in DRC.
 `make record` is the same run with `--record`, which writes the figures to
 `runs/signoff.csv` (commit that file afterwards; CI can't record), and
 `make release` runs it with the release bars, comparing the figures with the
@@ -199,13 +197,12 @@ nets on the routed design.
 | Folder | What it holds |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `arlon_cov.sv` is the top |
-| `tb/`, `tests/` | testbench, generated vectors, the reset check's bench and planted faults |
+| `tb/`, `tests/` | testbench, generated vectors, the reset check's bench, the lockstep bench and its reference patch, and planted faults |
 | `model/` | bit-exact reference model, which also writes the vectors |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | the library ECO on release 1.1's routed database, its extraction, final timing and analysis at both Liberty revisions |
 | `scripts/` | the project's own checks, the GDS stream and picture, the wire capacitance fit and the worst-path table |
-| `signoff/` | sign-off configurations (`arlon_cov.toml` for release 1.1's layout, `arlon_cov_eco.toml` for the ECO, with what they share in `arlon_cov_common.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configuration (`arlon_cov.toml`, with the modes, crossings and faults it shares in `arlon_cov_common.toml`), the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `views/` | the committed hand-off views: LEF abstract, slow and fast Liberty models, pin order |
 | `runs/` | run table, run records and pictures |
