@@ -246,6 +246,31 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+
+# Route again, in the first round, the nets of the cells beside each marker of sign-off's DRC deck that
+# the router's own check passes
+# Run 47's sign-off found one Metal2 notch at (373.92, 1081.75), a 5 nm jog that the routing stage
+# left in a net between two cells of the synthesized logic, in runs 46 and 47 alike.
+if {$round == 1} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {x y} {373.92 1081.75} {
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        set reach [expr {round(1.0 * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $px - $reach || [$box xMin] > $px + $reach ||
+                [$box yMax] < $py - $reach || [$box yMin] > $py + $reach} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                dict set touched [$net getName] $net
+                puts "eco: net [$net getName] of [$inst getName] routed again for the marker at ($x, $y)"
+            }
+        }
+    }
+}
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
