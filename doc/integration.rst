@@ -14,10 +14,11 @@ The ports and registers are specified in the interface document, and the
 internal design in the specification. These notes cover what you need to
 place, connect, time and power the block in the chip. They describe the
 block at the head of the repository, release 1.3, which is not yet signed
-off: its sign-off (run 47) leaves one DRC marker and its cell area and power
-goals open. Release 1.1 (commit ab11579) is the last signed-off release, and
-its notes are at that commit. Figures come from run 47 (``make record`` at
-commit 94e3edc) unless a section names another run.
+off: its sign-off (run 49) leaves its cell area and power goals open.
+Release 1.1 (commit ab11579) is the last signed-off release, and its notes
+are at that commit. Figures come from run 47 (``make record`` at commit
+94e3edc), whose layout differs from run 49's only in seven nets, unless a
+section names another run.
 
 Changes from release 1.1
 ------------------------

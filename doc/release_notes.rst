@@ -7,17 +7,14 @@ arlon_cov 1.3, not signed off
 Release 1.3 is release 1.1's design with three faults of the resets and the
 settings crossing mended, the scan enable timed in scan shift, and a new
 layout from the RTL through every stage at the kit's standard-cell Liberty,
-revision 0.1.4, which the locked limits time. It is not yet signed off: ``make record`` on its layout (run 47,
-commit 94e3edc, ``runs/resets_1_3.rst``) ended::
+revision 0.1.4, which the locked limits time. It is not yet signed off: ``make record`` on its layout (run 49 at
+commit 33ed8f9, on the build of run 48, ``runs/resets_1_3.rst``) ended::
 
-    SIGNOFF FAIL arlon_cov (not signed off): 27 passed; failed: drc, slack, rebuilt, goals; not applicable: frozen, levels, record
+    SIGNOFF OPEN arlon_cov (not signed off): 30 passed; open: goals; not applicable: frozen, levels, record
 
-Slack and rebuilt failed only on release 1.2's pending rows and views, and
-pass on the same build with the head's (a partial run after commit
-fec580a). DRC (one Metal2 spacing marker) and two goals (cell area and
-power) stay open, each on the pending list; a whole run at the head was not
-made, and would end in SIGNOFF OPEN if nothing else changed. Release 1.1
-(commit ab11579) stays the release.
+The cell area and power goals stay open on the pending list. Run 47's one
+DRC marker, a 5 nm jog that the routing stage left in one net, was mended by
+run 48's ECO. Release 1.1 (commit ab11579) stays the release.
 
 What changed
 ~~~~~~~~~~~~
@@ -66,7 +63,7 @@ Setup slack, slow, at Liberty 0.1.4     +0.0813 ns     +0.061 at least
 Hold slack, every corner and mode       +0.0489 ns     +0.003 at least
 Standard-cell area                      656,804 um2    652,000 at most
 Power at the workload (estimate)        59.651 mW      59.55 at most
-DRC markers                             1              0
+DRC markers                             0 (run 48)     0
 ======================================= ============== ================
 
 Setup at revision 0.1.4 is met, which the library ECO of 1.2 could not do
@@ -76,14 +73,12 @@ over their goals.
 Listed misses
 ~~~~~~~~~~~~~
 
-* One DRC marker (M2.b, Metal2 spacing) at (373.92, 1081.75), between two
-  cells of the synthesized logic, at the same place in runs 46 and 47; its
-  cause was not read.
 * Cell area and power over their goals; no recovery was tried on this
   layout.
 * The flow and sign-off read the worst setup path (``mat_tready`` into the
   output buffer's read pointer, whose clock the ECO delays) 0.067 ns apart.
-* Release 1.1's record stays in ``runs/signoff.csv``.
+* ``runs/signoff.csv`` holds run 49's figures, the record of a layout that
+  is not signed off.
 
 arlon_cov 1.2, not released
 ---------------------------

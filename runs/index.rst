@@ -57,6 +57,8 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 45    afb62eb     sign-off     -0.0176  -0.0195  +0.0211  0         0     n/a        `library_eco_1_2.rst`
 46    99d4d62     sign-off     +0.1602  0        +0.0490  0         1     656,770 ~  `resets_1_3.rst`
 47    fec580a     record       +0.0813  0        +0.0489  0         1     656,804    `resets_1_3.rst`
+48    b8ad651     sign-off     +0.0813  0        +0.0489  0         0     656,804    `resets_1_3.rst`
+49    33ed8f9     record       +0.0813  0        +0.0489  0         0     656,804    `resets_1_3.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -109,5 +111,7 @@ threads, whose stage inputs equal the commit named. Run 46's figures are
 ``make signoff``'s from that build folder, after four trials of its ECO that
 the record describes. Run 47 reran the ECO and the final stage on run 46's
 routed database and was judged by ``make record``, whose figures were not
-kept. Their DRC column is sign-off's DRC marker count. Run 46's area is
-sign-off's 6.5677e+05 um2, shown to the ten.
+kept. Run 48 reran the ECO on run 47's build to mend the DRC marker and was
+judged by ``make signoff``, and run 49 is ``make record`` on run 48's build,
+whose figures ``runs/signoff.csv`` holds. Their DRC column is sign-off's DRC
+marker count. Run 46's area is sign-off's 6.5677e+05 um2, shown to the ten.

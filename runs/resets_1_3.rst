@@ -225,14 +225,54 @@ Open after run 47
 * One Metal2 spacing marker at (373.92, 1081.75), between the cells
   ``_46122_`` (a21o) and ``_46099_`` (nor2) of the synthesized logic, at the
   same place in runs 46 and 47, whose ECOs differ, so it comes from an
-  earlier stage. The router reported no marker there. The cause was not read.
+  earlier stage. The router reported no marker there. Run 48 mends it.
 * Cell area is 0.74% and power 0.17% over the goals that release 1.2 set (1%
   over release 1.1 timed at 0.1.4). No area or power recovery has been tried
-  on this layout, and the cells added by each stage were not counted.
-* Release 1.1's record in ``runs/signoff.csv`` stays, so ``make release``
-  at the head would compare with 1.1's figures.
+  on this layout. ``make area-stages`` on run 47's build counts the cells
+  that each stage adds: 602,016 um2 after placement (4,310 repair buffers,
+  799 shared ties), 628,156 after the clock tree and its repair, 653,191
+  after the global-route repair (1,725 more buffers, 21,363 um2), 654,389
+  routed (677 antenna diodes, 3,685 um2) and 656,804 after the ECO.
 * The flow repairs the shift mode only in its routed ECO; the clock tree and
   routing stages still see ``scan_en`` held at 0.
+
+R4. Run 48, the Metal2 notch
+----------------------------
+
+The marker of runs 46 and 47 lay on net ``_10692_``, which the routing stage
+had left with a 5 nm jog on Metal2 beside a Via1 of cell ``_46122_``::
+
+      NEW Metal2 ( 373915 1081920 ) ( 373920 * )
+      NEW Metal2 ( 373915 1081630 ) ( * 1081920 )
+
+Run 48 copied run 47's build folder and reran the ECO at commit b8ad651,
+whose first round removes the wires of the seven nets on the two cells beside
+the marker, so that the incremental routers redo them. The net now runs
+straight (``Metal2 ( 373920 1081630 ) ( * 1081710 )``), the router again
+reported no marker, and the timing is run 47's to the picosecond at the
+flow's extraction (setup +0.148 ns, hold +0.049 ns). ``make signoff`` at
+b8ad651 then passed DRC and every check but two::
+
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/M2.b: nothing fails under the pending row arlon_cov:drc:rule/M2.b: remove the row
+    OPEN  goals        7 of 9 items passed
+    FAIL  record       13 of 17 items passed
+    SIGNOFF FAIL arlon_cov (not signed off): 29 passed; failed: drc, record; open: goals; not applicable: frozen, levels
+
+The DRC row was then dropped from the pending list, and the record failed
+against release 1.1's ``runs/signoff.csv``. Run 49, ``make record`` at
+commit 33ed8f9 on run 48's build, then ended::
+
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        7 of 9 items passed
+            fail cell_area_um2: 6.568e+05 (at most 6.52e+05) [open: ...]
+            fail power_mw: 59.651 (at most 59.55) [open: ...]
+    PASS  faults       10 of 10 items passed
+    SIGNOFF OPEN arlon_cov (not signed off): 30 passed; open: goals; not applicable: frozen, levels, record
+
+and wrote its figures to ``runs/signoff.csv``, the record of a layout that is
+not signed off; they equal run 47's in the table above. The committed views
+equal the rebuilt ones (``rebuilt`` passed in run 48).
 
 The layout picture of run 47 (``routed_run47.png``, drawn by
 ``scripts/gds_picture.py`` from its GDS) shows the same floorplan as

@@ -15,13 +15,12 @@ crossing after a reset of either domain, takes both resets on clock edges so
 that no port output moves at an untimed moment, times `scan_en` in scan
 shift, and lays the block out again from the RTL at the kit's standard-cell
 Liberty, revision 0.1.4, which the locked limits time. `make record` on that
-layout (run 47, [runs/resets_1_3.rst](runs/resets_1_3.rst)) meets setup
-(+0.0813 ns at the slow corner, goal +0.061), hold, LVS, the clock, crossing
-and electrical checks, and every bench, gate-level and own check, but ends
-in `SIGNOFF FAIL` on one DRC marker and on the cell area and power goals.
-Those three stay open on the pending list (`signoff/pending`); the other
-failures of that run, two stale pending rows and the committed views, are
-mended at the head (a partial run after commit fec580a).
+layout (run 49 at commit 33ed8f9, on the build of run 48,
+[runs/resets_1_3.rst](runs/resets_1_3.rst)) meets setup (+0.0813 ns at the
+slow corner, goal +0.061), hold, DRC, LVS, the clock, crossing and
+electrical checks, and every bench, gate-level and own check, and ends in
+`SIGNOFF OPEN arlon_cov (not signed off): 30 passed; open: goals; not applicable: frozen, levels, record`. The cell area and power goals stay open on the pending
+list (`signoff/pending`).
 
 Release 1.1 at commit ab11579 stays the release: `make release` from a fresh
 clone of that commit (run 35) ends in `SIGNOFF PASS arlon_cov: 32 passed;
@@ -38,8 +37,10 @@ are listed in the specification.
 
 ## Targets and results
 
-Release 1.3's figures come from run 47 (`make record` at commit 94e3edc on
-run 47's build, [runs/resets_1_3.rst](runs/resets_1_3.rst)). Release 1.1's
+Release 1.3's figures come from run 49 (`make record` at commit 33ed8f9 on
+run 48's build, [runs/resets_1_3.rst](runs/resets_1_3.rst)), and its clock
+report and port budgets from run 47, whose layout differs from run 48's only
+in seven nets. Release 1.1's
 figures come from run 34 (`make record` from a fresh clone at
 commit f17ba41, [runs/recovery_1_1.rst](runs/recovery_1_1.rst)) and release
 1.0's from run 13 (`make record` at commit d792181,
@@ -51,30 +52,30 @@ Power and IR drop rest on the SRAMs' Liberty views, so they are estimates.
 
 | Target | Specification | Release 1.3, not signed off | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; **not signed off** (`SIGNOFF FAIL` in run 47: DRC, area and power goals open) | run 47, 94e3edc | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
-| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | **656,804 um2, over the 652,000 at most set for 1.2** (pending) | sign-off `placement`, `goals`, run 47, 94e3edc | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
-| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | **59.65 mW, over the 59.55 at most set for 1.2** (pending); clock network 8.19, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 47, 94e3edc | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
-| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.0813 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, run 47, 94e3edc | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
-| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0489 ns | sign-off `slack`, run 47, 94e3edc | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
-| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 47, 94e3edc | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
-| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items, with the directed reset cases), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 47, 94e3edc | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants`, run 47, 94e3edc | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | sign-off `coverage`, run 47, 94e3edc | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
-| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,304 after synthesis (33,688 without buffers and ties), 4,360 flops | synthesis, run 47, 94e3edc | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
-| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 47, 94e3edc | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
-| Starting utilization | 46%, which fixes the outline at RTL freeze | 46.3% with the current netlist on the same outline | floorplan, own outline check, run 47, 94e3edc | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
-| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 47, 94e3edc | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
-| Port skew, clock slew | sign-off clocks check | pass; port skew 0.72 ns, clock slew 116 ps; the partial banks' read registers are listed as clocked apart | sign-off `clocks`, run 47, 94e3edc | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
+| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; **not signed off** (`SIGNOFF OPEN` in run 49: area and power goals open) | run 49, 33ed8f9 | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
+| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | **656,804 um2, over the 652,000 at most set for 1.2** (pending) | sign-off `placement`, `goals`, run 49, 33ed8f9 | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
+| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | **59.65 mW, over the 59.55 at most set for 1.2** (pending); clock network 8.19, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 49, 33ed8f9 | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
+| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.0813 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, run 49, 33ed8f9 | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
+| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0489 ns | sign-off `slack`, run 49, 33ed8f9 | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
+| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 49, 33ed8f9 | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
+| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items, with the directed reset cases), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 49, 33ed8f9 | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants`, run 49, 33ed8f9 | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | sign-off `coverage`, run 49, 33ed8f9 | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
+| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,304 after synthesis (33,688 without buffers and ties), 4,360 flops | synthesis, run 49, 33ed8f9 | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
+| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 49, 33ed8f9 | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
+| Starting utilization | 46%, which fixes the outline at RTL freeze | 46.3% with the current netlist on the same outline | floorplan, own outline check, run 49, 33ed8f9 | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
+| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 49, 33ed8f9 | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
+| Port skew, clock slew | sign-off clocks check | pass; port skew 0.72 ns, clock slew 116 ps; the partial banks' read registers are listed as clocked apart | sign-off `clocks`, run 49, 33ed8f9 | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
 | Clock insertion delay and skew at the port registers | measured | core_clk 2.853 to 3.877 ns (skew 1.024) slow, 1.107 to 1.445 ns (0.338) fast; fabric_clk 1.050 to 1.272 ns (0.221) slow, 0.426 to 0.517 ns (0.091) fast | `make clock-report`, run 47, 94e3edc | core_clk 2.704 to 3.287 ns (skew 0.583) slow, 1.051 to 1.277 ns (0.226) fast; fabric_clk 1.052 to 1.182 ns (0.129) slow, 0.425 to 0.488 ns (0.063) fast | `make clock-report`, run 34, f17ba41 | core_clk 1.646 to 2.139 ns (0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | run 13, d792181 |
-| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 47, 94e3edc | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
+| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 49, 33ed8f9 | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
 | Global-route overflow | 0 | 0 after the routing stage's final global route | run 46, 99d4d62 | 0 | run 34, f17ba41 | 0 | run 13, d792181 |
-| Static IR drop | 3% per rail | 0.093% on the worse rail (estimate) | sign-off `ir`, run 47, 94e3edc | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
-| Antennas | none | none | sign-off `antenna`, run 47, 94e3edc | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
-| DRC | clean | **1 marker (M2.b)**, pending; the router reported none | sign-off `drc`, run 47, 94e3edc | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 47, 94e3edc | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
-| Equivalence to synthesis and RTL | proved | pass (44 of 15,747 RTL points by random cycles) | sign-off `equiv`, `rtl`, run 47, 94e3edc | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
-| Planted faults | each caught | 10 of 10 | sign-off `faults`, run 47, 94e3edc | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
-| Reset and scan enable paths | outputs move only at timed moments; `scan_en` timed in shift | each synchronized reset times into the outputs that it gates (worst +0.247 ns setup, snap_tready) and reaches none of them through a clear arc; scan_en +14.48 ns setup, +0.177 ns hold in shift | `make reset-timing`, run 47, 94e3edc | not timed (resets through clear arcs, scan_en held) | | not timed | |
+| Static IR drop | 3% per rail | 0.093% on the worse rail (estimate) | sign-off `ir`, run 49, 33ed8f9 | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
+| Antennas | none | none | sign-off `antenna`, run 49, 33ed8f9 | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
+| DRC | clean | 0 violations (run 47 had one Metal2 notch, which run 48's ECO routed again) | sign-off `drc`, run 49, 33ed8f9 | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 49, 33ed8f9 | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
+| Equivalence to synthesis and RTL | proved | pass (44 of 15,747 RTL points by random cycles) | sign-off `equiv`, `rtl`, run 49, 33ed8f9 | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
+| Planted faults | each caught | 10 of 10 | sign-off `faults`, run 49, 33ed8f9 | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
+| Reset and scan enable paths | outputs move only at timed moments; `scan_en` timed in shift | each synchronized reset times into the outputs that it gates (worst +0.241 ns setup, snap_tready) and reaches none of them through a clear arc; scan_en +14.48 ns setup, +0.177 ns hold in shift | `make reset-timing`, run 49, 33ed8f9 | not timed (resets through clear arcs, scan_en held) | | not timed | |
 
 Run records are in [runs/](runs/index.rst).
 
@@ -105,21 +106,19 @@ with every 1.1 target met.
 
 Open:
 
-- Release 1.3 is not signed off. Run 47's sign-off leaves one DRC marker
-  (M2.b, Metal2 spacing, at (373.92, 1081.75) between two cells of the
-  synthesized logic, at the same place in runs 46 and 47, whose cause was
-  not read), cell area at 656,804 um2 against the 652,000 at most set for
-  1.2, and power at 59.65 mW against 59.55. All three are in
-  `signoff/pending`; no area or power recovery was tried on the new layout.
-  No whole sign-off run was made at the head.
+- Release 1.3 is not signed off. Run 49 leaves cell area at 656,804 um2
+  against the 652,000 at most set for 1.2, and power at 59.65 mW against
+  59.55, both in `signoff/pending`; no area or power recovery was tried on
+  the new layout. The global-route repair adds the most area (21,363 um2 of
+  buffers, run 47).
 - The flow and sign-off read run 47's worst setup path (`mat_tready` into
   the output buffer's read pointer, whose clock the ECO delays) 0.067 ns
   apart; the cause was not read.
 - The flow repairs the shift mode only in its routed ECO (the hold of
   `scan_en` and of the reset pins into their synchronizers); earlier stages
   hold `scan_en` at 0.
-- `runs/signoff.csv` is still release 1.1's record, so `make release` at
-  the head would compare with 1.1's figures.
+- `runs/signoff.csv` holds run 49's figures, the record of a layout that is
+  not signed off; release 1.1's record is at commit ab11579.
 - The models' `max_clock_tree_path` of `core_clk` lies 1.27 ns after the
   mean register arrival at the slow corner (4.544 against 3.273 ns) and
   0.42 ns at the fast one, because the partial banks' read registers are
