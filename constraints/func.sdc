@@ -66,9 +66,9 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 3.6 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
-# Resets reach only the first stage of their synchronizers, which sample them on their own clock.
-# Bound the wire from the pin instead of timing it against either clock. The input delays only
-# give the bound a launching clock.
+# Resets reach only their synchronizers, which sample them on their own clock, and through the
+# synchronizers' gates the other domain's req and ack synchronizers. Bound the wire from the pin
+# instead of timing it against either clock. The input delays only give the bound a launching clock.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]

@@ -77,8 +77,11 @@ set core_to_fabric [get_pins {
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric
 
-# In shift, test_mode routes each reset pin straight to the other domain's synchronizer of that reset.
-# Bound those two crossings from the pin, allowing the pin's 16 ns budget plus one functional period of wire,
+# In shift, test_mode routes each reset pin straight to the other domain's synchronizer of that reset,
+# and through the gate on its req or ack to the other domain's synchronizer of that handshake.
+# Bound those crossings from the pin, allowing the pin's 16 ns budget plus one functional period of wire,
 # because the clock bounds above would count the input delay against 7.142 ns.
-set_max_delay 23.142 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_pins {u_link_core.u_fabric_reset_sync.stage[0]*/D}]
-set_max_delay 23.142 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_link_fabric.u_core_reset_sync.stage[0]*/D}]
+set_max_delay 23.142 -ignore_clock_latency -from [get_ports fabric_rst_n] \
+    -to [get_pins {u_link_core.u_fabric_reset_sync.stage[0]*/D u_link_core.u_req_sync.stage[0]*/D}]
+set_max_delay 23.142 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins {u_link_fabric.u_core_reset_sync.stage[0]*/D u_link_fabric.u_ack_sync.stage[0]*/D}]

@@ -28,10 +28,12 @@ layer, position and shape, the pin order and the TopMetal1 supply pattern
 are the same (``make compare-views``, run 47). The function and latencies are
 the same. What changes for the chip:
 
-* Each reset pin is sampled on its own clock. A domain enters reset on the
+* Each reset pin is taken on its own clock. A domain enters reset on the
   second edge after its pin falls, so a reset acts only while its clock
   runs, and every stream, AHB, interrupt and BIST output changes on an edge
   of its own clock when a reset starts or ends (see Resets).
+* Both reset pins must be low from power-up, and nothing of a domain's state
+  crosses to the other before the domain has taken its first reset.
 * A register write made while only the core is in reset now reaches the
   core after the reset, and a frame never runs with counts that did not
   stand in the registers with ``CTRL.ENABLE`` = 1.
@@ -167,14 +169,21 @@ account for the lead at the chip level, because no port arc reaches a macro.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low, and each is sampled by a
+``core_rst_n`` and ``fabric_rst_n`` are active low, and each is taken by a
 two-flop synchronizer on its own clock. You can change either pin at any time,
 from any source, and assert either one alone while the other domain runs. Its
 domain enters reset on the second edge of its own clock after the pin falls
 and leaves it on the second edge after the pin rises, so the clock must run
-for a reset to take effect. No order between the two resets is required. The
-wire from each reset pin to its synchronizer is held to 3.0 ns in the
-functional mode.
+for a reset to take effect. The synchronizer keeps a fall of the pin until
+the domain is in reset, so a short pulse, or one given while the clock is
+stopped, resets the whole domain once its clock runs. No order between the
+two resets is required. The wire from each reset pin to its synchronizer is
+held to 3.0 ns in the functional mode.
+
+Hold both pins low from power-up. A domain's outputs are undefined until it
+has taken its first reset, two edges of its clock after power-up, and
+nothing of its state reaches the other domain before then, so either clock
+can start after the other domain has left reset.
 
 Every stream, AHB, interrupt and BIST output changes on a rising edge of its
 own clock when a reset starts or ends, through paths that the block's timing
@@ -183,7 +192,7 @@ detection stage and the angle solver can keep running through either reset.
 While the logic behind a port is in reset, the port accepts no transfer:
 
 * Core reset. Both streams and the BIST port work as usual on the two edges
-  that sample ``core_rst_n`` low. From the edge on which the core enters reset
+  after ``core_rst_n`` falls. From the edge on which the core enters reset
   ``snap_tready`` and ``mat_tvalid`` are low and BIST accesses are ignored. A
   snapshot cut by the reset is dropped, and the block waits for the next frame
   mark, so the detection stage must restart with a frame. The block takes its

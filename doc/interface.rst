@@ -20,11 +20,11 @@ Port           Dir   Description
 ============== ===== ========================================================
 core_clk       in    Core clock, 140 MHz. Every port except ``ahb_*`` and
                      ``irq`` is timed on its rising edge.
-core_rst_n     in    Core reset, active low, sampled on ``core_clk``. The
+core_rst_n     in    Core reset, active low, taken on ``core_clk``. The
                      core enters reset on the second rising edge after it
                      falls and leaves it on the second edge after it rises.
 fabric_clk     in    Register clock, 100 MHz, asynchronous to ``core_clk``.
-fabric_rst_n   in    Register reset, active low, sampled on
+fabric_rst_n   in    Register reset, active low, taken on
                      ``fabric_clk``. The register side enters reset on the
                      second rising edge after it falls and leaves it on the
                      second edge after it rises.
@@ -32,7 +32,10 @@ fabric_rst_n   in    Register reset, active low, sampled on
 
 Each clock domain can be reset alone, with the other one running. A reset
 pin may change at any time, and its domain takes the change on the edges of
-its own clock, so a reset acts only while that clock runs. The stream, AHB,
+its own clock, so a reset acts only while that clock runs. A fall of the pin
+is kept until the domain has entered reset, so a pulse shorter than a cycle,
+or one given while the clock is stopped, still resets the whole domain once
+its clock runs. The stream, AHB,
 interrupt and BIST outputs change on a rising edge of their own clock, through
 paths that the block's timing covers, when a reset starts or ends, so a
 neighbour that keeps running through the reset never samples them in
@@ -41,10 +44,16 @@ acts at once.
 
 Hold ``core_rst_n`` low for at least one ``core_clk`` cycle plus one
 ``fabric_clk`` cycle, and ``fabric_rst_n`` low for at least one
-``fabric_clk`` cycle plus one ``core_clk`` cycle. A pulse shorter than one
-cycle of its own clock may go unseen by its own domain, and a longer one that
-is still shorter than that sum may reset its own domain but go unseen by the
-other.
+``fabric_clk`` cycle plus one ``core_clk`` cycle. A shorter pulse resets its
+own domain but may go unseen by the other.
+
+Hold both reset pins low from power-up. Until a domain has taken its first
+reset, which needs two edges of its clock after power-up, its outputs are
+undefined. Nothing of its state reaches the other domain before then. The
+register side takes no status, counts or events from the core, and the core
+takes no settings from the register side, until the domain that sends them
+has left its first reset. Either clock may start after the other domain has
+left reset.
 
 Either clock may be stopped and restarted in normal use. Nothing is lost, and
 the bound of 40 ``fabric_clk`` plus 40 ``core_clk`` cycles counts cycles of
@@ -52,8 +61,8 @@ running clocks.
 
 A core reset clears the queue, the window reader, the sequencer, the
 accumulators, the output buffer, the core's copy of the settings and the
-event counters. Both streams work as usual on the two edges that sample
-``core_rst_n`` low, and beats of an unfinished snapshot or matrix taken there
+event counters. Both streams work as usual on the two edges after
+``core_rst_n`` falls, and beats of an unfinished snapshot or matrix taken there
 are lost with the reset. ``snap_tready`` and ``mat_tvalid`` are low after the
 second of those edges, on which the core enters reset, until the second edge
 after ``core_rst_n`` rises. After the reset the ingest drops beats until

@@ -339,6 +339,16 @@ four-phase request and acknowledge handshake that repeats without pause:
    events and drops ``req``.
 #. The core side sees ``req`` low and drops ``ack``.
 
+Each side shows its ``req`` or ``ack`` to the other only while its own
+reset pin has stayed high since its domain last left reset. The
+synchronizer's pulse flop and both stages gate it, so it is low from the
+pin's fall until the domain leaves reset. Before a domain's first reset its
+flops hold their power-up values and it runs on the edges before the reset
+takes hold, and the gate keeps a capture or a request made then from
+reaching the other side. Every pulse that lowers the gate resets the whole
+domain, which clears ``ack`` or ``req`` before the gate opens again, so the
+gate never makes an event show twice.
+
 ``req`` stays high through a core reset, since only the fabric reset clears
 it, so the first transfer that the core acknowledges after its own reset may
 hold settings captured before that reset. The core side therefore takes only
@@ -430,7 +440,14 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are active low. A ``cov_reset_sync``
 samples each pin on two edges of its own clock, so its domain enters reset on
 the second edge after the pin falls and leaves it on the second edge after
-the pin rises. Every flop of a domain uses that domain's synchronized reset,
+the pin rises. Ahead of the two stages a pulse flop, which the pin clears
+without a clock, holds the sampled level low from the pin's fall until the
+domain is in reset. A pulse shorter than a cycle, one given while the clock
+is stopped, and a pin held low from power-up therefore reset the whole
+domain once its clock runs, and the pulse flop and the two stages never
+disagree about whether a reset was taken. The release still takes two edges,
+because the sampled level follows the pin again once the domain is in reset.
+Every flop of a domain uses that domain's synchronized reset,
 except the pass-through flops, which have no reset. Control flops (valid
 bits, pointers, counters, state) are reset. Wide datapath registers are not,
 and their contents are never used before a valid bit marks them.

@@ -76,16 +76,20 @@ foreach corner {slow fast} {
     read_spef -corner $corner $start_parasitics/$corner.spef
 }
 
-# Delay each reset pin into its first synchronizer stage, for the hold that the shift mode times there
-# The functional mode has no hold check on that path, since the synchronizer samples the pin, but in
-# shift a capture edge takes the pin into that stage from 0 ns at the mean arrival, and run 46 missed
-# that hold by 0.040 ns on fabric_rst_n. The cell sits on the stage's own pin, so that the reset
-# bypass, whose shift-mode recovery lies close to its budget, keeps its delay. It is inserted after
-# the incremental global route has started, which routes only the nets made after that.
+# Delay each reset pin into its synchronizer's first stage and pulse flop, for the hold and removal
+# that the shift mode times there
+# The functional mode has no hold check on those paths, since the synchronizer samples the pin, but
+# in shift a capture edge takes the pin in from 0 ns at the mean arrival, and run 46 missed the hold
+# at the first stage by 0.040 ns on fabric_rst_n. The pulse flop's clear pin sees the same arrival.
+# Each cell sits on the flop's own pin, so that the reset bypass, whose shift-mode recovery lies
+# close to its budget, keeps its delay. They are inserted after the incremental global route has
+# started, which routes only the nets made after that.
 if {$round == 1} {
     foreach domain {core fabric} {
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_${domain}_reset_sync.stage\[0\]*/D] \
             -buffer_name eco_${domain}_reset_delay -net_name eco_${domain}_reset_delay_net
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_${domain}_reset_sync.taken*/RESET_B] \
+            -buffer_name eco_${domain}_pulse_delay -net_name eco_${domain}_pulse_delay_net
     }
 }
 

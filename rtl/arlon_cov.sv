@@ -61,6 +61,8 @@ module arlon_cov #(
 
     logic         core_reset_n;
     logic         fabric_reset_n;
+    logic         core_reset_link_n;
+    logic         fabric_reset_link_n;
 
     logic         enable;
     logic [7:0]   det_count;
@@ -122,17 +124,19 @@ module arlon_cov #(
 
     // Reset synchronizers
     cov_reset_sync u_core_reset_sync (
-        .clk       (core_clk),
-        .rst_n_in  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_reset_n)
+        .clk        (core_clk),
+        .rst_n_in   (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (core_reset_n),
+        .rst_n_link (core_reset_link_n)
     );
 
     cov_reset_sync u_fabric_reset_sync (
-        .clk       (fabric_clk),
-        .rst_n_in  (fabric_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (fabric_reset_n)
+        .clk        (fabric_clk),
+        .rst_n_in   (fabric_rst_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (fabric_reset_n),
+        .rst_n_link (fabric_reset_link_n)
     );
 
     // Core datapath
@@ -218,6 +222,7 @@ module arlon_cov #(
         .clk                  (fabric_clk),
         .rst_n                (fabric_reset_n),
         .test_enable          (scan_en),
+        .rst_n_link           (fabric_reset_link_n),
         .enable               (ctrl_enable),
         .det_count            (ctrl_det_count),
         .group_count          (ctrl_group_count),
@@ -256,6 +261,7 @@ module arlon_cov #(
         .clk                 (core_clk),
         .rst_n               (core_reset_n),
         .test_enable         (scan_en),
+        .rst_n_link          (core_reset_link_n),
         .req                 (req),
         .ack                 (ack),
         .fabric_reset_n      (fabric_reset_n),

@@ -4,6 +4,7 @@ module cov_link_core (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_enable,
+    input  logic        rst_n_link,
 
     // handshake
     input  logic        req,
@@ -46,6 +47,7 @@ module cov_link_core (
 );
 
     logic        req_seen;
+    logic        ack_q;
     logic        fabric_active;
     logic        capture;
     logic        take_settings;
@@ -75,18 +77,24 @@ module cov_link_core (
         .out   (fabric_active)
     );
 
-    assign capture = req_seen & ~ack;
+    assign capture = req_seen & ~ack_q;
 
     // Acknowledge a new req, release once req falls
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ack <= 1'b0;
+            ack_q <= 1'b0;
         end else if (capture) begin
-            ack <= 1'b1;
+            ack_q <= 1'b1;
         end else if (!req_seen) begin
-            ack <= 1'b0;
+            ack_q <= 1'b0;
         end
     end
+
+    // Show ack only while the core's pin has been high since its last reset
+    // Before the core's first reset its flops hold their power-up values, and a capture on the
+    // edges before that reset would give the fabric side undefined status and events. Every pin
+    // pulse that lowers rst_n_link resets the whole core, which clears ack_q before it rises again.
+    assign ack = ack_q & rst_n_link;
 
     // The fabric side may have loaded the held settings before this side's reset ended, so the
     // first transfer after the reset carries only status and events. Its acknowledgement makes the

@@ -4,6 +4,7 @@ module cov_link_fabric (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_enable,
+    input  logic        rst_n_link,
 
     // settings from the registers
     input  logic        enable,
@@ -47,6 +48,7 @@ module cov_link_fabric (
 );
 
     logic       ack_low;
+    logic       req_q;
     logic       start;
     logic       load;
     logic [4:0] delivered_events;
@@ -63,19 +65,24 @@ module cov_link_fabric (
         .out   (ack_low)
     );
 
-    assign start = ~req & ack_low;
-    assign load = req & ~ack_low;
+    assign start = ~req_q & ack_low;
+    assign load = req_q & ~ack_low;
 
     // Raise req with the settings held, drop it once the status is taken
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req <= 1'b0;
+            req_q <= 1'b0;
         end else if (start) begin
-            req <= 1'b1;
+            req_q <= 1'b1;
         end else if (load) begin
-            req <= 1'b0;
+            req_q <= 1'b0;
         end
     end
+
+    // Show req only while the fabric pin has been high since its last reset
+    // The core then never takes settings held from this domain's power-up values. Every pin pulse
+    // that lowers rst_n_link resets the whole fabric domain, which clears req_q before it rises again.
+    assign req = req_q & rst_n_link;
 
     // Keep the held settings out of reset, so that a fabric reset never changes them while the
     // core side may be sampling them

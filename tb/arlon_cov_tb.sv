@@ -74,6 +74,10 @@ module arlon_cov_tb;
   logic core_step = 1'b0;
   logic fabric_step = 1'b0;
 
+  // core_clk stops low after a falling edge while core_clock_on is clear, and its next rising edge comes half a
+  // period after it is set again
+  bit   core_clock_on = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
@@ -84,6 +88,8 @@ module arlon_cov_tb;
       #(core_period / 2.0 - 0.1);
       core_clk = 1'b0;
       core_step = 1'b0;
+      if (!core_clock_on)
+        wait (core_clock_on);
     end
   end
 
@@ -2086,17 +2092,21 @@ module arlon_cov_tb;
                      order, delay, value, detections, groups));
   endtask
 
-  task automatic core_reset_settings_test();
-    real run_period = core_period;
-    real periods [3] = '{7.142, 10.0, 12.0};
-
-    // quiet the streams and the interrupt
+  // Quiet the streams and the interrupt for a directed case
+  task automatic quiet_streams();
     snap_gap_percent = 0;
     floor_active = 1'b0;
     mat_mode = MAT_ALWAYS;
     capture_on = 1'b1;
     write_register(IRQ_ENABLE, 32'h0);
     note_write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic core_reset_settings_test();
+    real run_period = core_period;
+    real periods [3] = '{7.142, 10.0, 12.0};
+
+    quiet_streams();
 
     // Run cases a and b with core_clk faster than, as fast as and slower than fabric_clk.
     foreach (periods[n]) begin
@@ -2236,13 +2246,7 @@ module arlon_cov_tb;
   endtask
 
   task automatic fabric_reset_mark_test();
-    // quiet the streams and the interrupt
-    snap_gap_percent = 0;
-    floor_active = 1'b0;
-    mat_mode = MAT_ALWAYS;
-    capture_on = 1'b1;
-    write_register(IRQ_ENABLE, 32'h0);
-    note_write(IRQ_ENABLE, 32'h0);
+    quiet_streams();
 
     $display("[%0.1f ns] fabric reset case a: frame mark taken as the core sees a fabric reset", $realtime);
     for (int delay = 0; delay <= 70; delay++)
@@ -2257,6 +2261,102 @@ module arlon_cov_tb;
     capture_on = 1'b0;
     $display("[%0.1f ns] %s: frame marks at fabric resets done, %0d matrices compared", $realtime, test_name,
              matrices_compared);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power-up with core_clk stopped
+  // ---------------------------------------------------------------------------
+
+  // returns at the falling edge after which core_clk stays low
+  task automatic stop_core_clock();
+    core_clock_on = 1'b0;
+    @(negedge core_clk);
+  endtask
+
+  // A power-up state cannot be set from the ports, so the core stands in for one frozen: core_clk stops the given
+  // number of cycles after a TLAST_EARLY beat, with that error still on its way, and both reset pins fall while it is
+  // stopped. On its first edges after the restart the core then runs on before taking the reset in, as at power-up.
+  task automatic power_up_case(input int stop);
+    string problems = "";
+    logic [31:0] error_before;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] error_after;
+    logic [31:0] expected_status = (32'(subarray) << 24) | STATUS_CORE_IN_RESET;
+
+    // enabled at 2x2
+    reset_point_start(2, 2, 1'b1, 1);
+
+    // frame mark, then snap_tlast on beat 1
+    driver_aligned = 1'b0;
+    send_beat({$urandom, $urandom}, 1'b0, 1'b1);
+    send_beat({$urandom, $urandom}, 1'b1, 1'b0);
+    repeat (stop) @(posedge core_step);
+
+    // core_clk stopped, both resets low
+    stop_core_clock();
+    core_rst_n <= 1'b0;
+    core_reset_window <= 1'b1;
+    ahb_acquire();
+    @(posedge fabric_step);
+    pulse_fabric_reset(5);
+
+    // first software access once the register file is out of reset
+    repeat (4) @(posedge fabric_step);
+    transfers[0] = transfer(1'b0, ERROR);
+    transfers[1] = transfer(1'b1, DET_COUNT, 32'd2);
+    transfers[2] = transfer(1'b1, GROUP_COUNT, 32'd2);
+    transfers[3] = transfer(1'b1, CTRL, 32'h1);
+    ahb_run(4);
+    ahb_release();
+    error_before = read_data[0];
+
+    // core_clk starts 500 ns later, core_rst_n still low
+    #500.0;
+    core_clock_on = 1'b1;
+    repeat (3) @(posedge core_step);
+    bist_blocked = 1'b1;
+
+    // one crossing bound later
+    settle();
+    read_register(STATUS, status);
+    read_register(IRQ_STATUS, irq_status);
+    read_register(ERROR, error_after);
+    $display("[%0.1f ns] core power-up: core_clk stopped at cycle %0d after the error, ERROR %08h before it starts, then STATUS %08h, IRQ_STATUS %08h, ERROR %08h",
+             $realtime, stop, error_before, status, irq_status, error_after);
+    if (error_before !== 32'h0)
+      add_problem(problems, $sformatf("ERROR %08h before core_clk starts", error_before));
+    if (status !== expected_status)
+      add_problem(problems, $sformatf("STATUS %08h, expected %08h", status, expected_status));
+    if (irq_status !== 32'h4)
+      add_problem(problems, $sformatf("IRQ_STATUS %08h, expected 00000004 (CORE_RESET alone)", irq_status));
+    if (error_after !== 32'h0)
+      add_problem(problems, $sformatf("ERROR %08h, expected 00000000", error_after));
+    if (captured_beats.size() != 0)
+      add_problem(problems, $sformatf("%0d matrix beats sent", captured_beats.size()));
+    if (problems != "")
+      fail($sformatf("core power-up, core_clk stopped at cycle %0d after a framing error: %s", stop, problems));
+
+    // release the core
+    @(posedge core_step);
+    core_rst_n <= 1'b1;
+    repeat (3) @(posedge core_step);
+    core_reset_window <= 1'b0;
+    bist_blocked = 1'b0;
+  endtask
+
+  task automatic core_power_up_test();
+    quiet_streams();
+
+    $display("[%0.1f ns] core power-up: core_clk stopped 0 to 30 cycles after a framing error, core period %0.3f ns",
+             $realtime, core_period);
+    for (int stop = 0; stop <= 30; stop++)
+      power_up_case(stop);
+
+    // leave a clean core
+    reset_point_start(1, 1, 1'b1, 1);
+    capture_on = 1'b0;
+    $display("[%0.1f ns] %s: power-up with core_clk stopped done", $realtime, test_name);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2370,6 +2470,7 @@ module arlon_cov_tb;
       "core_reset": begin
         run_stimulus();
         core_reset_settings_test();
+        core_power_up_test();
       end
       "fabric_reset": begin
         run_stimulus();
