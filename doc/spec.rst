@@ -79,6 +79,12 @@ a643142      Each BIST group loads only accesses to its own pair. Run 9's
              in which the core saw a fabric reset), and a reset pin reached
              ``ahb_hreadyout``, ``ahb_hrdata`` and the stream outputs through
              clear arcs that no timing covered.
+9e816af      Each reset synchronizer keeps a pin pulse until its domain is in
+             reset, and gates ``req`` or ``ack`` from the pin's fall until the
+             domain leaves reset. At power-up the core ran on the edges
+             before its reset took hold and could acknowledge a transfer
+             with undefined status and events, which set ERROR and
+             IRQ_STATUS.
 ============ =================================================================
 
 Function

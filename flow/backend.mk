@@ -48,16 +48,18 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	@grep '^route:' $(LOGS)/route.log
 
 # Timing repair on the routed design in up to three rounds, each after the first on the previous one's
-# extraction, then the shift mode
+# extraction, a fourth round on the shift mode's paths, then the shift mode's check
 # A round after the first ends at once where the targets are met. Run 52's second round repaired setup
 # to +0.082 ns on its estimates and extracted at +0.038 ns, since the resizer estimates the nets that
 # it changes from their placement. A third round repairs on that extraction, and first buffers the
-# slow drivers on the paths near the target, which repair_timing leaves on routed nets.
+# slow drivers on the paths near the target, which repair_timing leaves on routed nets. The fourth
+# buffers the slow drivers that the shift mode alone times.
 eco: $(ECO_DB)
 $(ECO_DB): $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
-	for round in 1 2 3; do \
-		ECO_ROUND=$$round $(OPENROAD) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null || { grep '^eco:' $(LOGS)/eco_$$round.log; rm -f $@; exit 1; }; \
+	for round in 1 2 3 4; do \
+		ECO_ROUND=$$round $(OPENROAD) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null || { status=$$?; grep '^eco:' $(LOGS)/eco_$$round.log; \
+			echo "eco: round $$round ended with exit status $$status"; rm -f $@; exit 1; }; \
 		! grep -E $(SDC_MISMATCH) $(LOGS)/eco_$$round.log || { rm -f $@; exit 1; }; \
 		grep '^eco:' $(LOGS)/eco_$$round.log | grep -v ': buffered '; \
 	done

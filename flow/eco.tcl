@@ -13,8 +13,13 @@ set routes $build/route
 read_db [expr {$round == 1 ? "$routes/routed.odb" : "$routes/eco.odb"}]
 set start_parasitics [expr {$round == 1 ? $routes : "$routes/eco"}]
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+
+# Time the fourth round in scan shift, and every other in the functional mode
+# In shift, test_mode routes each reset pin through the bypass and the reset tree to the other
+# domain's synchronizer, a path that the functional repairs never see with test_mode at 0. Run 55's
+# three rounds left it 0.66 ns short of its bound there, through an sg13g2_nand2_1 on the pin's net.
+# The fourth round only buffers the slow drivers on such paths.
+set shift_round [expr {$round == 4}]
 
 # Time the hold of scan_en into the scan enables and clock-gate test enables of core_clk, which the
 # shift mode times with the same 0 ns minimum at the mean arrival and the same uncertainty, so that
@@ -22,9 +27,21 @@ set_propagated_clock [all_clocks]
 # late, since every earlier stage holds scan_en at 0 as sign-off's functional mode does. Its
 # setup and its paths to fabric_clk are left out: the shift mode times them at 40 ns, and the
 # scan_en tree alone takes about 5 ns at the slow corner.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+proc read_round_constraints {} {
+    global shift_round
+    if {$shift_round} {
+        read_sdc $::env(SHIFT_SDC)
+    } else {
+        read_flow_constraints
+    }
+    set_propagated_clock [all_clocks]
+    if {!$shift_round} {
+        unset_case_analysis [get_ports scan_en]
+        set_false_path -setup -from [get_ports scan_en]
+        set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
+    }
+}
+read_round_constraints
 
 proc with_test_inputs_free {body} {
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -36,6 +53,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 foreach corner {slow fast} {
     read_spef -corner $corner $start_parasitics/$corner.spef
 }
+
+# Read the constraints again on the extracted parasitics
+# at_mean_arrival picks the reference pin of every port budget when the constraints are read, and
+# sign-off reads them after its extraction. Read before any parasitics, as up to run 58, the
+# reference of core_clk sat 0.11 ns earlier than sign-off's, and run 58's port paths read that much
+# more setup slack here than at sign-off (+0.095 against +0.010 ns, snap_tuser into the ingest).
+read_round_constraints
 
 # Keep the routed design where its extracted slack meets the targets and the electrical limits are met
 # The targets leave about 0.02 ns of setup and 0.007 ns of hold above the release's floors
@@ -49,7 +73,7 @@ proc electrical_misses {} {
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set misses [electrical_misses]
+set misses [expr {$shift_round ? 0 : [electrical_misses]}]
 puts [format "eco: round %d, start, setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" $round $setup $hold $misses]
 if {$round > 1 && $setup >= $setup_target && $hold >= $hold_target && $misses == 0} {
     puts "eco: round $round, nothing to repair, $routes/eco.odb kept"
@@ -138,6 +162,13 @@ if {$round == 1} {
     }
 }
 
+# Keep the weakest buffers and the delay cells out of the setup and electrical repairs
+# The resizer judges a net that it adds or changes by its placement, which can't see a routed wire's
+# detour. Runs 53 and 55 each extracted an ECO repeater, sg13g2_buf_1, driving 330 to 430 fF at 1.7
+# to 2.7 ns of slew onto a partial bank's read enable, 0.6 to 0.8 ns short of setup. Without the
+# delay cells here, the next smallest repeater that run 57's first try took was sg13g2_dlygate4sd2_1.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+
 if {$misses > 0} {
     with_test_inputs_free { repair_design }
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"
@@ -162,27 +193,34 @@ if {$round >= 3} {
             if {$slew > 1.0} { dict set slow_drivers [get_full_name $pin] $slew }
         }
     }
+    # Find each new buffer as its driver's only load, since insert_buffer adds a number to the name
     set index 0
     dict for {name slew} $slow_drivers {
         set pin [get_pins $name]
         set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_drive_$index -net_name eco_drive_net_$index
-        set buffer [$block findInst eco_drive_$index]
-        if {$buffer ne "NULL" && $driver ne "NULL"} { $buffer setLocation {*}[$driver getLocation] }
-        puts [format "eco: sg13g2_buf_4 after %s, slew %.3f ns" $name $slew]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_drive_${round}_$index \
+            -net_name eco_drive_net_${round}_$index
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+        if {[llength $buffer] == 1 && $driver ne "NULL"} {
+            [sta::sta_to_db_inst $buffer] setLocation {*}[$driver getLocation]
+            puts [format "eco: %s after %s, slew %.3f ns, placed at the driver" [get_full_name $buffer] $name $slew]
+        } else {
+            puts [format "eco: sg13g2_buf_4 after %s, slew %.3f ns, left where it was inserted" $name $slew]
+        }
         incr index
     }
 }
 
-if {[worst_slack -max] < $setup_target} {
+if {!$shift_round && [worst_slack -max] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
 }
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 
 # The second round asks more, because the estimate of a net that the repair adds or changes read up
 # to 0.05 ns more hold than its extraction in run 46 (0.050 ns repaired, 0.003 ns extracted).
 set hold_margin [expr {$hold_target + ($round == 1 ? 0.04 : 0.08)}]
-if {[worst_slack -min] < $hold_margin} {
+if {!$shift_round && [worst_slack -min] < $hold_margin} {
     repair_hold $hold_margin $setup_target
 }
 
@@ -191,8 +229,8 @@ if {[worst_slack -min] < $hold_margin} {
 # where the endpoint has setup to spare for it, and a plain buffer elsewhere.
 # The paths are read out first, since a later timing update frees them.
 set hold_misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 \
-                  -endpoint_path_count 1] {
+foreach path [expr {$shift_round ? {} : [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 \
+                                              -endpoint_path_count 1]}] {
     set pin [get_property $path endpoint]
     if {![get_property $pin is_port]} { lappend hold_misses [get_full_name $pin] [get_property $path slack] }
 }
@@ -219,7 +257,7 @@ proc limit_violators {} {
     return $pins
 }
 set violating [dict create]
-foreach pin [limit_violators] {
+foreach pin [expr {$shift_round ? {} : [limit_violators]}] {
     set slash [string last / $pin]
     if {$slash < 0} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]]
@@ -336,6 +374,7 @@ puts "eco: $markers router markers, $antennas nets with antenna violations"
 # Time the repaired design with extracted parasitics
 file mkdir $routes/eco
 extract_corners $routes/eco
+read_round_constraints
 foreach corner {slow fast} {
     puts [format "eco: extracted, %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \

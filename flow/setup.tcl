@@ -34,8 +34,9 @@ proc read_views {} {
 # Repair times exactly the functional mode that sign-off times, with scan_en and test_mode at 0.
 # The scan data pins keep their hold checks there, since the kit's checks on SCD carry no
 # condition on SCE, so the chains are repaired for hold in this mode as well.
-# The reset pins reach only the first stage of their synchronizers in this mode. In scan shift they
-# drive every flop through the bypass, and make shift-check times that mode.
+# The reset pins reach only their synchronizers in this mode, and through the synchronizers' gates the
+# other domain's req and ack synchronizers. In scan shift they drive every flop through the bypass,
+# and the routed ECO's fourth round and make shift-check time that mode.
 proc read_flow_constraints {} {
     read_sdc $::env(FUNC_SDC)
 }
