@@ -347,8 +347,8 @@ four-phase request and acknowledge handshake that repeats without pause:
 
 Each side shows its ``req`` or ``ack`` to the other only while its own
 reset pin has stayed high since its domain last left reset. The
-synchronizer's pulse flop and both stages gate it, so it is low from the
-pin's fall until the domain leaves reset. Before a domain's first reset its
+synchronizer's sampled level and its second stage gate it, so it is low from
+the pin's fall until the domain leaves reset. Before a domain's first reset its
 flops hold their power-up values and it runs on the edges before the reset
 takes hold, and the gate keeps a capture or a request made then from
 reaching the other side. Every pulse that lowers the gate resets the whole

@@ -212,8 +212,15 @@ if {$round >= 3} {
     }
 }
 
+# Go on when the setup repair stops on a net without a whole global route
+# The resizer builds a net's tree from its global route, which the incremental router holds for few
+# nets of a routed database. Run 61's second round stopped the session there with RSZ-0074, on a net
+# whose route reached one of its four pins, before the repair had changed anything. The round then
+# goes on with what the repair did, and the next round's driver step and repair see the extraction.
 if {!$shift_round && [worst_slack -max] < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target -skip_gate_cloning
+    if {[catch {repair_timing -setup -setup_margin $setup_target -skip_gate_cloning} message]} {
+        puts "eco: setup repair stopped, $message"
+    }
 }
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 

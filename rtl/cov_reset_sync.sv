@@ -39,8 +39,8 @@ module cov_reset_sync (
 
     // Hold the handshake toward the other domain low from the pin's fall until the domain leaves reset
     // Before its first reset the domain runs from its power-up state, and between the pin's fall and
-    // the reset it runs on. A first stage that goes metastable on the pin's rise meets a low second
-    // stage here. It follows the pin in test mode, as the reset does.
-    assign rst_n_link = test_mode ? rst_n_in : level & stage[0] & stage[1];
+    // the reset it runs on. The second stage takes the domain out of reset on the same edge on which
+    // this rises. It follows the pin in test mode, as the reset does.
+    assign rst_n_link = test_mode ? rst_n_in : level & stage[1];
 
 endmodule

@@ -61,22 +61,30 @@ reason = "the partial banks' read registers sit on the bank branch of the clock 
 # Crossings between core_clk and fabric_clk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["ack", "req"]
-reason = "the handshake's request and acknowledge, each through a two-flop cov_sync"
+from = ["u_link_core.ack_q", "u_link_fabric.req_q"]
+gated_by = ["u_core_reset_sync.stage[1]", "u_core_reset_sync.taken", "u_fabric_reset_sync.stage[1]", "u_fabric_reset_sync.taken"]
+reason = "the handshake's request and acknowledge, each through a two-flop cov_sync, and each gated low by its own domain's reset synchronizer from the reset pin's fall until that domain leaves reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset_sync.taken", "u_fabric_reset_sync.taken"]
+modes = ["func"]
+reason = "each reset pin clears its synchronizer's pulse flop without a clock, so that a pulse is kept until the domain is in reset; the flop loads 1 only on an edge with its synchronizer's second stage low, and its output reaches only that synchronizer's first stage and the gate on the domain's req or ack, whose two-flop cov_sync on the other clock takes it"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage"]
+to = ["u_core_reset_sync.stage", "u_link_fabric.u_ack_sync.stage"]
 modes = ["func"]
-reason = "core reset pin, sampled by its two-flop synchronizer, which takes the core in and out of reset on core_clk edges"
+reason = "core reset pin, sampled by its two-flop synchronizer, which takes the core in and out of reset on core_clk edges; through the gate on ack it also reaches the register side's two-flop cov_sync of ack"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_fabric_reset_sync.stage"]
+to = ["u_fabric_reset_sync.stage", "u_link_core.u_req_sync.stage"]
 modes = ["func"]
-reason = "fabric reset pin, sampled by its two-flop synchronizer, which takes the register side in and out of reset on fabric_clk edges"
+reason = "fabric reset pin, sampled by its two-flop synchronizer, which takes the register side in and out of reset on fabric_clk edges; through the gate on req it also reaches the core's two-flop cov_sync of req"
 
 [[crossing]]
 scheme = "other"
@@ -86,8 +94,8 @@ reason = "in scan shift test_mode takes each reset pin through its bypass to the
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]"]
-reason = "each domain's synchronized reset is seen by the other domain through a two-flop cov_sync, as a status level"
+from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]", "u_core_reset_sync.taken", "u_fabric_reset_sync.taken"]
+reason = "each domain's synchronized reset is seen by the other domain through a two-flop cov_sync, as a status level, and with the pulse flop it gates the domain's req or ack into the other domain's two-flop cov_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -2360,6 +2360,239 @@ module arlon_cov_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reset pulses shorter than a cycle
+  // ---------------------------------------------------------------------------
+
+  // Pulse start and width in ns after a rising edge of the pin's own clock. Every pulse ends before the next rising
+  // edge, and the second of each list spans the falling edge.
+  real core_pulse_starts [3] = '{1.0, 2.5, 5.0};
+  real core_pulse_widths [3] = '{1.0, 3.0, 1.5};
+  real fabric_pulse_starts [3] = '{1.5, 3.5, 7.0};
+  real fabric_pulse_widths [3] = '{1.0, 3.0, 2.0};
+
+  // A core_rst_n pulse between two core_clk edges, with the block enabled and idle after a 2x1 frame. The core must
+  // enter reset, come back with its settings by itself, hunt, count from zero and run the next frame at 2x1.
+  task automatic core_pulse_case(input real start, input real width);
+    string label = $sformatf("core_rst_n pulse of %0.1f ns at %0.1f ns after a core_clk edge", width, start);
+    string problems = "";
+    logic [31:0] status;
+    logic [31:0] snapshots;
+    logic [31:0] frames;
+    logic [31:0] irq_status;
+    realtime edge_time;
+    realtime bound_time;
+    realtime back_time = -1.0;
+    int low_cycles = 0;
+    bit done;
+
+    // one 2x1 frame, enabled
+    reset_point_start(2, 1, 1'b1, 1);
+    queue_frame(2, 1);
+    source_allowed = source_queue.size();
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    settle();
+
+    // aligned, counted, CORE_RESET cleared
+    write_register(IRQ_STATUS, 32'h7);
+    note_write(IRQ_STATUS, 32'h7);
+    read_register(STATUS, status);
+    read_register(SNAPSHOT_COUNT, snapshots);
+    read_register(FRAME_COUNT, frames);
+    read_register(IRQ_STATUS, irq_status);
+    if (status[2:0] !== 3'b110 || snapshots == 0 || frames == 0 || irq_status !== 32'h0)
+      add_problem(problems, $sformatf("before the pulse STATUS %08h, SNAPSHOT_COUNT %0d, FRAME_COUNT %0d, IRQ_STATUS %08h",
+                                      status, snapshots, frames, irq_status));
+    @(negedge core_clk);
+    if (snap_tready !== 1'b1)
+      add_problem(problems, "snap_tready low before the pulse");
+
+    // pulse between two core_clk edges
+    @(posedge core_step);
+    edge_time = core_edge_time;
+    #(start - 0.1);
+    core_rst_n <= 1'b0;
+    #(width);
+    core_rst_n <= 1'b1;
+    if (core_edge_time != edge_time)
+      add_problem(problems, "a core_clk edge fell inside the pulse");
+    bound_time = $realtime + 4.0 * core_period + SETTLE_CYCLES * (core_period + fabric_period);
+
+    // The pin is high again on every edge, so the monitor is told of the one cycle that the core is surely in reset:
+    // the one after the second edge.
+    fork
+      begin
+        repeat (2) @(posedge core_step);
+        core_reset_window <= 1'b1;
+        @(posedge core_step);
+        core_reset_window <= 1'b0;
+      end
+      while (back_time < 0.0 && $realtime < bound_time) begin
+        @(negedge core_clk);
+        if (snap_tready !== 1'b1)
+          low_cycles++;
+        else if (low_cycles > 0)
+          back_time = $realtime;
+      end
+    join
+    if (low_cycles == 0)
+      add_problem(problems, "snap_tready never fell");
+    else if (back_time < 0.0)
+      add_problem(problems, $sformatf("snap_tready still low %0d cycles after the pulse with CTRL.ENABLE 1", low_cycles));
+
+    // status after one crossing bound
+    settle();
+    read_register(STATUS, status);
+    read_register(SNAPSHOT_COUNT, snapshots);
+    read_register(FRAME_COUNT, frames);
+    read_register(IRQ_STATUS, irq_status);
+    $display("[%0.1f ns] core reset pulse: %0.1f ns at %0.1f ns, snap_tready low %0d cycles, STATUS %08h, SNAPSHOT_COUNT %0d, FRAME_COUNT %0d, IRQ_STATUS %08h",
+             $realtime, width, start, low_cycles, status, snapshots, frames, irq_status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1)
+      add_problem(problems, $sformatf("STATUS %08h, expected CORE_IN_RESET 0 and ENABLED 1", status));
+    if (status[2] !== 1'b0)
+      add_problem(problems, $sformatf("STATUS %08h, still ALIGNED", status));
+    if (snapshots != 0 || frames != 0)
+      add_problem(problems, $sformatf("SNAPSHOT_COUNT %0d and FRAME_COUNT %0d, not cleared", snapshots, frames));
+
+    // next frame at 2x1
+    queue_frame(2, 1);
+    source_allowed = source_queue.size();
+    wait_source(source_queue.size(), 2000, done);
+    if (!done)
+      add_problem(problems, "frame mark not taken after the pulse");
+    wait_matrices(4000);
+    add_problem(problems, matrix_problem());
+    settle();
+    read_register(STATUS, status);
+    add_problem(problems, applied_problem(status, 2, 1));
+
+    if (problems != "")
+      fail($sformatf("%s: %s", label, problems));
+  endtask
+
+  // A fabric_rst_n pulse between two fabric_clk edges, with the bus idle, the block enabled at 3x2 and the CORE_RESET
+  // interrupt enabled and pending. The register file must return to its reset values, irq must fall, and the core
+  // must be disabled by the settings that follow.
+  task automatic fabric_pulse_case(input real start, input real width);
+    string label = $sformatf("fabric_rst_n pulse of %0.1f ns at %0.1f ns after a fabric_clk edge", width, start);
+    string problems = "";
+    int indices [6] = '{CTRL, DET_COUNT, GROUP_COUNT, IRQ_ENABLE, IRQ_STATUS, ERROR};
+    logic [31:0] reset_values [6] = '{32'h0, 32'h1, 32'h1, 32'h0, 32'h0, 32'h0};
+    logic [31:0] value;
+    logic irq_before;
+    logic irq_after;
+    realtime edge_time;
+    realtime pulse_end;
+    realtime bound_time;
+
+    // 3x2, enabled, CORE_RESET pending from the core reset and enabled
+    reset_point_start(3, 2, 1'b1, 1);
+    write_register(IRQ_ENABLE, 32'h4);
+    note_write(IRQ_ENABLE, 32'h4);
+    read_register(IRQ_STATUS, value);
+    irq_status_shadow = value[2:0];
+    irq_known = 1'b1;
+    irq_changed();
+    if (value[2] !== 1'b1)
+      add_problem(problems, $sformatf("IRQ_STATUS %08h before the pulse, expected CORE_RESET set", value));
+    read_register(CTRL, value);
+    if (value !== 32'h1)
+      add_problem(problems, $sformatf("CTRL %08h before the pulse", value));
+    repeat (4) @(posedge fabric_step);
+    @(negedge core_clk);
+    if (snap_tready !== 1'b1)
+      add_problem(problems, "snap_tready low before the pulse");
+
+    // pulse between two fabric_clk edges, bus held idle
+    ahb_acquire();
+    @(negedge fabric_clk);
+    irq_before = irq;
+    @(posedge fabric_step);
+    edge_time = fabric_edge_time;
+    #(start - 0.1);
+    fabric_rst_n <= 1'b0;
+    fabric_reset_window <= 1'b1;
+    irq_enable_shadow = 3'b0;
+    irq_status_shadow = 3'b0;
+    irq_changed();
+    #(width);
+    fabric_rst_n <= 1'b1;
+    pulse_end = $realtime;
+    if (fabric_edge_time != edge_time)
+      add_problem(problems, "a fabric_clk edge fell inside the pulse");
+    bound_time = pulse_end + 4.0 * fabric_period + SETTLE_CYCLES * (core_period + fabric_period);
+
+    // register file in and out of reset
+    repeat (6) @(posedge fabric_step);
+    @(negedge fabric_clk);
+    irq_after = irq;
+    ahb_release();
+    if (irq_before !== 1'b1 || irq_after !== 1'b0)
+      add_problem(problems, $sformatf("irq %0d before the pulse and %0d after it", irq_before, irq_after));
+    foreach (indices[n]) begin
+      read_register(indices[n], value);
+      if (value !== reset_values[n])
+        add_problem(problems, $sformatf("%s reads %08h, reset value %08h", register_name(indices[n]), value,
+                                        reset_values[n]));
+    end
+
+    // ingest disabled by the settings that follow
+    do
+      @(negedge core_clk);
+    while (snap_tready !== 1'b0 && $realtime < bound_time);
+    $display("[%0.1f ns] fabric reset pulse: %0.1f ns at %0.1f ns, irq %0d then %0d, snap_tready %0d %0.1f ns after the pulse",
+             $realtime, width, start, irq_before, irq_after, snap_tready, $realtime - pulse_end);
+    if (snap_tready !== 1'b0) begin
+      add_problem(problems, "snap_tready still high one crossing bound after the pulse");
+    end else begin
+      ready_low_expected = 1'b1;
+      repeat (100) @(posedge core_step);
+      ready_low_expected = 1'b0;
+    end
+
+    // The register file may have missed the pulse, so clear the interrupt state before the monitor looks again
+    write_register(IRQ_ENABLE, 32'h0);
+    write_register(IRQ_STATUS, 32'h7);
+    irq_enable_shadow = 3'b0;
+    irq_status_shadow = 3'b0;
+    irq_known = 1'b1;
+    irq_changed();
+    repeat (4) @(posedge fabric_step);
+    fabric_reset_window <= 1'b0;
+
+    if (problems != "")
+      fail($sformatf("%s: %s", label, problems));
+  endtask
+
+  task automatic core_pulse_test();
+    quiet_streams();
+
+    $display("[%0.1f ns] core reset pulse: core_rst_n low between two core_clk edges, core period %0.3f ns", $realtime,
+             core_period);
+    foreach (core_pulse_starts[n])
+      core_pulse_case(core_pulse_starts[n], core_pulse_widths[n]);
+
+    // leave a clean core
+    reset_point_start(1, 1, 1'b1, 1);
+    capture_on = 1'b0;
+    $display("[%0.1f ns] %s: core reset pulses done", $realtime, test_name);
+  endtask
+
+  task automatic fabric_pulse_test();
+    quiet_streams();
+
+    $display("[%0.1f ns] fabric reset pulse: fabric_rst_n low between two fabric_clk edges", $realtime);
+    foreach (fabric_pulse_starts[n])
+      fabric_pulse_case(fabric_pulse_starts[n], fabric_pulse_widths[n]);
+
+    // leave a clean core
+    reset_point_start(1, 1, 1'b1, 1);
+    capture_on = 1'b0;
+    $display("[%0.1f ns] %s: fabric reset pulses done", $realtime, test_name);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -2471,10 +2704,12 @@ module arlon_cov_tb;
         run_stimulus();
         core_reset_settings_test();
         core_power_up_test();
+        core_pulse_test();
       end
       "fabric_reset": begin
         run_stimulus();
         fabric_reset_mark_test();
+        fabric_pulse_test();
       end
       "workload", "single_detection", "count_change", "backpressure", "framing", "extremes", "random_stalls",
       "test_mode":
