@@ -4,17 +4,15 @@ Release notes
 arlon_cov 1.3, not signed off
 -----------------------------
 
-Release 1.3 is release 1.1's design with three faults of the resets and the
+Release 1.3 is release 1.1's design with four faults of the resets and the
 settings crossing mended, the scan enable timed in scan shift, and a new
 layout from the RTL through every stage at the kit's standard-cell Liberty,
-revision 0.1.4, which the locked limits time. It is not yet signed off: ``make record`` on its layout (run 49 at
-commit 33ed8f9, on the build of run 48, ``runs/resets_1_3.rst``) ended::
+revision 0.1.4, which the locked limits time. ``make record`` on its layout
+(run 60 at commit 0b01221, ``runs/layout_1_3.rst``) ended::
 
-    SIGNOFF OPEN arlon_cov (not signed off): 30 passed; open: goals; not applicable: frozen, levels, record
+    SIGNOFF FAIL arlon_cov (not signed off): 29 passed; failed: crossings, goals; not applicable: frozen, levels, record
 
-The cell area and power goals stay open on the pending list. Run 47's one
-DRC marker, a 5 nm jog that the routing stage left in one net, was mended by
-run 48's ECO. Release 1.1 (commit ab11579) stays the release.
+Every goal was met on that layout, and every other check passed; the crossing check failed on the gate described below, whose first version took the reset synchronizer's first stage, and the pending list held a power row that nothing failed. The head mends the gate and lists the crossings, but its layout (run 61) stopped at the routed ECO's shift-mode check, so the committed views and ``runs/signoff.csv`` are run 60's, one gate older than the RTL. Release 1.1 (commit ab11579) stays the release.
 
 What changed
 ~~~~~~~~~~~~
@@ -39,46 +37,66 @@ What changed
   timed paths, where a reset pin used to reach them through clear arcs and
   gates at moments that nothing timed. A reset now acts only while its clock
   runs.
+* A pulse flop ahead of each synchronizer keeps a fall of its pin until the
+  domain is in reset, and gates ``req`` or ``ack`` from the pin's fall until
+  the domain leaves reset. At power-up the core used to run on the edges
+  before its reset took hold and could acknowledge a transfer with undefined
+  status and events, which set ERROR and IRQ_STATUS when ``core_clk`` started
+  after the fabric reset had ended. Both reset pins must be low from
+  power-up.
 * The shift constraints no longer hold ``scan_en`` constant, so its 16 ns
   budget is timed into every scan enable and clock-gate test enable, rising
   and falling. The routed ECO repairs that path's hold and the reset pins'
-  hold into their synchronizers, which only the shift mode times, and runs a
-  second round on the first one's extraction.
+  hold into their synchronizers, and a fourth round buffers the slow drivers
+  of the paths that only the shift mode times.
+* The routed ECO keeps the weakest buffers and the delay cells out of its
+  setup and electrical repairs, leaves buffering out of the setup repair
+  after its first round, places each buffer of its third round beside the
+  slow driver that it relieves, and reads the constraints again on the
+  extracted parasitics, so that it judges port paths from the reference
+  that sign-off uses. The routing stage repairs slew to the kit's limit and
+  inserts antenna diodes only after its repairs.
 * Every flow stage reads the kit's Liberty 0.1.4. The library ECO of release
-  1.2 on 1.1's layout is gone from the head, since the changed RTL no longer
-  rebuilds that layout; commit 47e6de4 still builds it.
+  1.2 on 1.1's layout no longer builds at the head; its scripts stay in
+  ``eco/`` and run at commit 47e6de4.
 * The testbench checks that no port output moves between edges of its clock,
   holds the stimulus until a core reset has taken effect, and ends the
   core_reset and fabric_reset runs with directed cases of settings across
-  resets. ``make reset-timing`` reports the paths from each synchronized reset
-  to the outputs and from ``scan_en`` in shift, and fails on a planted fault.
+  resets and of a power-up with ``core_clk`` stopped. ``make reset-timing``
+  reports the paths from each synchronized reset to the outputs and from
+  ``scan_en`` in shift, and fails on a planted fault.
 
 What it gained
 ~~~~~~~~~~~~~~
 
 ======================================= ============== ================
-Figure                                  1.3 (run 47)   Goal
+Figure                                  1.3 (run 60)   Goal
 ======================================= ============== ================
-Setup slack, slow, at Liberty 0.1.4     +0.0813 ns     +0.061 at least
-Hold slack, every corner and mode       +0.0489 ns     +0.003 at least
-Standard-cell area                      656,804 um2    652,000 at most
-Power at the workload (estimate)        59.651 mW      59.55 at most
-DRC markers                             0 (run 48)     0
+Setup slack, slow, at Liberty 0.1.4     +0.1312 ns     +0.061 at least
+Hold slack, every corner and mode       +0.0773 ns     +0.003 at least
+Standard-cell area                      646,197 um2    652,000 at most
+Power at the workload (estimate)        59.154 mW      59.55 at most
+DRC markers                             0              0
 ======================================= ============== ================
 
-Setup at revision 0.1.4 is met, which the library ECO of 1.2 could not do
-on 1.1's held clock tree (-0.0176 ns); area and power are 0.74% and 0.17%
-over their goals.
+Setup at revision 0.1.4 is met, which the library ECO of 1.2 could not do on
+1.1's held clock tree (-0.0176 ns), and area and power are within 1% of
+release 1.1's layout at that revision.
 
 Listed misses
 ~~~~~~~~~~~~~
 
-* Cell area and power over their goals; no recovery was tried on this
-  layout.
-* The flow and sign-off read the worst setup path (``mat_tready`` into the
-  output buffer's read pointer, whose clock the ECO delays) 0.067 ns apart.
-* ``runs/signoff.csv`` holds run 49's figures, the record of a layout that
-  is not signed off.
+* Not signed off: run 60 fails its crossing check, and run 61, the layout
+  of the head's RTL, stopped at the ECO's shift check (setup -0.655 ns in
+  scan shift on ``core_rst_n``'s bypass to the fabric side's
+  synchronizer).
+* The committed views and ``runs/signoff.csv`` are run 60's, whose gate on
+  ``req`` and ``ack`` still took the first synchronizer stage.
+* The routing stage and the clock tree leave about 1,300 hold buffers; the
+  trial to take back the unneeded ones (run 56) was stopped.
+* The short-pulse bench cases were added after run 60's mutants check,
+  which kept the pulse flop's memory cut as a survivor; no mutants check
+  has run since.
 
 arlon_cov 1.2, not released
 ---------------------------

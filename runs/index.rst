@@ -63,6 +63,14 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 51    2e97052+    global route stopped  n/a      n/a      n/a       n/a   n/a        `recovery_1_3.rst`
 52    a23f02b     route        -0.073   -0.138   -0.031   0         0     648,383    `recovery_1_3.rst`
 53    2e97052+    ECO round    -0.780   -0.780   -0.006   n/a       0     650,582    `recovery_1_3.rst`
+54    5f0b5b9     record       +0.0359  0        +0.0551  0         n/a   651,292    `recovery_1_3.rst`
+55    9e816af     route        -0.101   -0.468   +0.030   0         0     644,161    `layout_1_3.rst`
+56    9e816af+    ECO round    n/a      n/a      n/a      n/a       n/a   n/a        `layout_1_3.rst`
+57    9e816af+    ECO round    +0.042   0        +0.077   n/a       0     n/a        `layout_1_3.rst`
+58    9e816af+    sign-off     +0.0105  0        +0.0703  0         0     646,500    `layout_1_3.rst`
+59    9e816af+    ECO round    n/a      n/a      n/a      n/a       n/a   n/a        `layout_1_3.rst`
+60    0b01221     record       +0.1312  0        +0.0773  0         0     646,197    `layout_1_3.rst`
+61    12c82e2     ECO round    +0.157   0        +0.063   0         0     n/a        `layout_1_3.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -126,3 +134,21 @@ flow's: its extraction of the routed design before the ECO (run 53: after
 its first ECO round), with the router's marker count, and the cell area of
 the stage's database.
 
+Run 54 is the routed ECO in three rounds on run 52's build, judged by
+``make record`` at commit 5f0b5b9. Its figures are those that the record
+wrote to ``runs/signoff.csv``. The machine was replaced before the verdict,
+the DRC result and the own checks were read, so its DRC column is n/a.
+
+Runs 55 to 61 lay out the power-up mend (``layout_1_3.rst``) at eight
+threads. Run 55 built commit 9e816af from the RTL through the routing
+stage; its figures are the flow's extraction of the routed design. Runs 56
+to 59 are trials of the routed ECO on run 55's routed database, from a
+working tree with changes on top of that commit (+). Run 56 stopped in its
+first round and has no figures. Run 57's are the flow's extraction after its
+third round, and run 58's are sign-off's slack, power and placement checks
+(``signoff run --only``) on its final database. Run 59 was stopped
+unfinished. Run 60 is the ECO of commit 0b01221 on the same routed database,
+judged by ``make record``, whose figures ``runs/signoff.csv`` holds. Run 61
+built the RTL of the commit named through every stage; its figures are the
+flow's extraction after its third ECO round, with the hold of its shift
+round's start, and it stopped at the shift check.

@@ -133,7 +133,7 @@ Run 54, the ECO on run 52
 -------------------------
 
 Run 54 ran the routed ECO on run 52's build. Its first two rounds are
-``make views`` at commit a23f02b; the third round, which commit TBD adds,
+``make views`` at commit a23f02b; the third round, which commit 5f0b5b9 adds,
 ran with the same command and threads on the second round's database and
 its extraction (written again from that database), and ``make views`` then
 built the final stage and the views from it.
@@ -173,3 +173,21 @@ target, and puts an ``sg13g2_buf_4`` beside each: four drivers in BIST
 group 2, after which the flow extracts +0.186 ns of setup and +0.055 ns of
 hold, with no router marker and no antenna violation. ``make shift-check``
 passed (hold +0.0551 ns at the fast corner).
+
+``make record`` at commit 5f0b5b9 on run 54's build wrote these sign-off
+figures to ``runs/signoff.csv``:
+
+======================== ============ ==============
+Figure                   Run 54       Goal
+======================== ============ ==============
+Cell area                651,292 um2  652,000 at most
+Power at the workload    59.605 mW    59.55 at most
+Setup slack, slow        +0.0359 ns   +0.061 at least
+Hold slack               +0.0551 ns   +0.003 at least
+======================== ============ ==============
+
+The area goal is met. Power stays 0.055 mW over its goal, and sign-off read
+setup 0.150 ns below the flow's extraction (+0.186 ns), under its goal. The
+machine was replaced before the verdict, the DRC result, the own checks and
+the worst sign-off path were read, and run 54 was not taken further: the
+next layout (``layout_1_3.rst``) carries the RTL mend that followed it.
