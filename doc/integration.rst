@@ -171,12 +171,13 @@ Resets
 two-flop synchronizer on its own clock. You can change either pin at any time,
 from any source, and assert either one alone while the other domain runs. Its
 domain enters reset on the second edge of its own clock after the pin falls
-and leaves it on the second edge after the pin rises, so the clock must run
-for a reset to take effect. The synchronizer keeps a fall of the pin until
-the domain is in reset, so a short pulse, or one given while the clock is
-stopped, resets the whole domain once its clock runs. No order between the
-two resets is required. The wire from each reset pin to its synchronizer is
-held to 3.0 ns in the functional mode.
+and leaves it on the second edge after the pin rises or after the domain
+enters reset, whichever is later, so the clock must run for a reset to take
+effect. The synchronizer keeps a fall of the pin until the domain is in reset,
+so a short pulse, or one given while the clock is stopped, resets the whole
+domain once its clock runs. No order between the two resets is required. The
+wire from each reset pin to its synchronizer is held to 3.0 ns in the
+functional mode.
 
 Hold both pins low from power-up. A domain's outputs are undefined until it
 has taken its first reset, two edges of its clock after power-up, and

@@ -22,12 +22,14 @@ core_clk       in    Core clock, 140 MHz. Every port except ``ahb_*`` and
                      ``irq`` is timed on its rising edge.
 core_rst_n     in    Core reset, active low, taken on ``core_clk``. The
                      core enters reset on the second rising edge after it
-                     falls and leaves it on the second edge after it rises.
+                     falls and leaves it on the second edge after it rises
+                     or after the core enters reset, whichever is later.
 fabric_clk     in    Register clock, 100 MHz, asynchronous to ``core_clk``.
 fabric_rst_n   in    Register reset, active low, taken on
                      ``fabric_clk``. The register side enters reset on the
                      second rising edge after it falls and leaves it on the
-                     second edge after it rises.
+                     second edge after it rises or after the register side
+                     enters reset, whichever is later.
 ============== ===== ========================================================
 
 Each clock domain can be reset alone, with the other one running. A reset
@@ -64,8 +66,8 @@ accumulators, the output buffer, the core's copy of the settings and the
 event counters. Both streams work as usual on the two edges after
 ``core_rst_n`` falls, and beats of an unfinished snapshot or matrix taken there
 are lost with the reset. ``snap_tready`` and ``mat_tvalid`` are low after the
-second of those edges, on which the core enters reset, until the second edge
-after ``core_rst_n`` rises. After the reset the ingest drops beats until
+second of those edges, on which the core enters reset, until the core leaves
+reset (see the ``core_rst_n`` row). After the reset the ingest drops beats until
 the next frame mark, and the core is disabled until the settings come back
 from the register side, within 40 ``core_clk`` plus 40 ``fabric_clk`` cycles
 of the release. The register side shows the reset as
@@ -81,8 +83,7 @@ core is in reset therefore reaches it. The ingest then waits for a frame
 mark. A core reset never changes a register value.
 
 A fabric reset clears every register to its reset value. The register file
-enters reset on the second ``fabric_clk`` edge after ``fabric_rst_n`` falls
-and leaves it on the second edge after ``fabric_rst_n`` rises. The AHB port's
+enters and leaves reset as the ``fabric_rst_n`` row gives. The AHB port's
 address-phase stage has no reset and samples every address phase, during the
 reset too. A transfer whose data phase ends before the register file enters
 reset completes as usual. A transfer whose data phase falls while the
@@ -90,7 +91,8 @@ register file is in reset, whether its address phase was taken before the
 reset or during it, waits with ``ahb_hreadyout`` low until the register file
 has left reset, and is then served against the reset values, so no transfer
 completes while the registers are in reset and none is lost. The wait ends
-at most two ``fabric_clk`` cycles after ``fabric_rst_n`` rises. With
+at most two ``fabric_clk`` cycles after ``fabric_rst_n`` rises or after the
+register file enters reset, whichever is later. With
 ``test_mode`` high the register file follows the pin without the
 synchronizer. With no such transfer, ``ahb_hreadyout`` is high during the
 reset. ``ahb_hready`` must be high at least once while the register file is

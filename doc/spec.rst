@@ -445,14 +445,15 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. A ``cov_reset_sync``
 samples each pin on two edges of its own clock, so its domain enters reset on
-the second edge after the pin falls and leaves it on the second edge after
-the pin rises. Ahead of the two stages a pulse flop, which the pin clears
-without a clock, holds the sampled level low from the pin's fall until the
-domain is in reset. A pulse shorter than a cycle, one given while the clock
-is stopped, and a pin held low from power-up therefore reset the whole
-domain once its clock runs, and the pulse flop and the two stages never
-disagree about whether a reset was taken. The release still takes two edges,
-because the sampled level follows the pin again once the domain is in reset.
+the second edge after the pin falls and leaves it on the second edge after the
+pin rises or after the domain enters reset, whichever is later. Ahead of the
+two stages a pulse flop, which the pin clears without a clock, holds the
+sampled level low from the pin's fall until the domain is in reset. A pulse
+shorter than a cycle, one given while the clock is stopped, and a pin held low
+from power-up therefore reset the whole domain once its clock runs, and the
+pulse flop and the two stages never disagree about whether a reset was taken.
+The release still takes two edges, because the sampled level follows the pin
+again once the domain is in reset, and not before.
 Every flop of a domain uses that domain's synchronized reset,
 except the pass-through flops, which have no reset. Control flops (valid
 bits, pointers, counters, state) are reset. Wide datapath registers are not,
