@@ -48,7 +48,8 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	@grep '^route:' $(LOGS)/route.log
 
 # Timing repair on the routed design in up to three rounds, each after the first on the previous one's
-# extraction, a fourth round on the shift mode's paths, then the shift mode's check
+# extraction, a fourth round on the shift mode's paths, then the shift mode's check, which keeps a
+# design that fails it as eco_rejected.odb for reading
 # A round after the first ends at once where the targets are met. Run 52's second round repaired setup
 # to +0.082 ns on its estimates and extracted at +0.038 ns, since the resizer estimates the nets that
 # it changes from their placement. A third round repairs on that extraction, and first buffers the
@@ -63,7 +64,7 @@ $(ECO_DB): $(STAMPS)/eco.sum
 		! grep -E $(SDC_MISMATCH) $(LOGS)/eco_$$round.log || { rm -f $@; exit 1; }; \
 		grep '^eco:' $(LOGS)/eco_$$round.log | grep -v ': buffered '; \
 	done
-	$(MAKE) shift-check || { rm -f $@; exit 1; }
+	$(MAKE) shift-check || { mv -f $@ $(BUILD)/route/eco_rejected.odb; exit 1; }
 
 # Shift mode timing with the ECO's extracted parasitics
 .PHONY: shift-check

@@ -80,7 +80,8 @@ if {$round > 1 && $setup >= $setup_target && $hold >= $hold_target && $misses ==
     exit
 }
 
-# Note every cell's master and place
+# Note every cell's master and place, and the nets that lose a load pin
+set split_nets [dict create]
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -212,6 +213,66 @@ if {$round >= 3} {
     }
 }
 
+# Drive each shift-mode path that still misses from the head of its buffer tree
+# In shift the reset bypass takes each reset pin through its own domain's reset tree to the other
+# domain's synchronizers. Run 61 read core_rst_n's path into the fabric side's first stage, through
+# the bypass gates and then 12 buffers and an inverter of the tree, down to y = 525 um and back up to
+# the first stage at (900, 1300), 0.66 ns over its bound after round 4's driver step. The load pin
+# at the tree's end, or the input of the one gate between the tree and the endpoint, moves onto a
+# new sg13g2_buf_4 (or sg13g2_inv_4 where the tree's stages between invert) on the net of the
+# tree's first buffer, placed beside that buffer.
+proc chain_cell {pin} {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} { return "" }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_buf_* $master]} { return buf }
+    if {[string match sg13g2_inv_* $master]} { return inv }
+    return ""
+}
+if {$shift_round} {
+    set splits {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0.3 -group_path_count 20 -endpoint_path_count 1] {
+        set pins {}
+        foreach point [get_property $path points] { lappend pins [get_property $point pin] }
+        # The load pin, and the chain of buffers and inverters that drives it
+        set load [llength $pins]
+        incr load -1
+        if {[chain_cell [lindex $pins $load-1]] eq "" && $load >= 2 && ![get_property [lindex $pins $load-1] is_port]} {
+            incr load -2
+        }
+        set chain {}
+        for {set index [expr {$load - 1}]} {$index >= 1 && [chain_cell [lindex $pins $index]] ne ""} {incr index -2} {
+            set chain [linsert $chain 0 [chain_cell [lindex $pins $index]]]
+        }
+        if {[llength $chain] < 3} continue
+        set head [lindex $pins [expr {$index + 2}]]
+        set inversions [llength [lsearch -all [lrange $chain 1 end] inv]]
+        lappend splits [get_full_name [lindex $pins $load]] [get_full_name $head] [expr {$inversions % 2}] \
+            [llength $chain] [get_property $path slack]
+    }
+    set index 0
+    foreach {load_name head_name invert stages slack} $splits {
+        set load_pin [get_pins $load_name]
+        if {[get_full_name [get_nets -of_objects $load_pin]] eq [get_full_name [get_nets -of_objects [get_pins $head_name]]]} continue
+        set head_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $head_name]]]
+        set head_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $head_name]]]
+        set load_iterm [sta::sta_to_db_pin $load_pin]
+        set old_net [$load_iterm getNet]
+        set master [expr {$invert ? "sg13g2_inv_4" : "sg13g2_buf_4"}]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_split_$index]
+        set net [odb::dbNet_create $block eco_split_net_$index]
+        $cell setLocation {*}[$head_inst getLocation]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $head_net
+        $load_iterm disconnect
+        $load_iterm connect $net
+        [$cell findITerm [expr {$invert ? "Y" : "X"}]] connect $net
+        dict set split_nets [$old_net getName] $old_net
+        puts [format "eco: %s %s drives %s from %s's net, past %d tree stages, slack was %.3f ns" $master \
+            [$cell getName] $load_name $head_name $stages $slack]
+        incr index
+    }
+}
+
 # Go on when the setup repair stops on a net without a whole global route
 # The resizer builds a net's tree from its global route, which the incremental router holds for few
 # nets of a routed database. Run 61's second round stopped the session there with RSZ-0074, on a net
@@ -317,6 +378,7 @@ check_placement -verbose
 
 # Remove the wires of every net on a new, resized or moved cell, so that both routers redo them
 set touched [dict create]
+dict for {name net} $split_nets { dict set touched $name $net }
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
