@@ -1,18 +1,21 @@
 Release notes
 =============
 
-arlon_cov 1.3, not signed off
------------------------------
+arlon_cov 1.3, signed off
+-------------------------
 
 Release 1.3 is release 1.1's design with four faults of the resets and the
 settings crossing mended, the scan enable timed in scan shift, and a new
 layout from the RTL through every stage at the kit's standard-cell Liberty,
 revision 0.1.4, which the locked limits time. ``make record`` on its layout
-(run 60 at commit 0b01221, ``runs/layout_1_3.rst``) ended::
+(run 62 at commit 02783d3, ``runs/layout_1_3.rst``) ended::
 
-    SIGNOFF FAIL arlon_cov (not signed off): 29 passed; failed: crossings, goals; not applicable: frozen, levels, record
+    SIGNOFF PASS arlon_cov: 31 passed; not applicable: frozen, levels, record
 
-Every goal was met on that layout, and every other check passed; the crossing check failed on the gate described below, whose first version took the reset synchronizer's first stage, and the pending list held a power row that nothing failed. The head mends the gate and lists the crossings, but its layout (run 61) stopped at the routed ECO's shift-mode check, so the committed views and ``runs/signoff.csv`` are run 60's, one gate older than the RTL. Release 1.1 (commit ab11579) stays the release.
+Every goal was met, and the floorplan check, every own check and ``make
+reset-timing`` passed on the same build. The committed views and
+``runs/signoff.csv`` are run 62's. Release 1.1 (commit ab11579) stays the
+last release made by ``make release``.
 
 What changed
 ~~~~~~~~~~~~
@@ -48,7 +51,9 @@ What changed
   budget is timed into every scan enable and clock-gate test enable, rising
   and falling. The routed ECO repairs that path's hold and the reset pins'
   hold into their synchronizers, and a fourth round buffers the slow drivers
-  of the paths that only the shift mode times.
+  of the paths that only the shift mode times and drives the reset pins'
+  bypass into the other domain's synchronizers from the head of the reset
+  tree.
 * The routed ECO keeps the weakest buffers and the delay cells out of its
   setup and electrical repairs, leaves buffering out of the setup repair
   after its first round, places each buffer of its third round beside the
@@ -62,7 +67,8 @@ What changed
 * The testbench checks that no port output moves between edges of its clock,
   holds the stimulus until a core reset has taken effect, and ends the
   core_reset and fabric_reset runs with directed cases of settings across
-  resets and of a power-up with ``core_clk`` stopped. ``make reset-timing``
+  resets, of a power-up with ``core_clk`` stopped and of reset pulses
+  shorter than a cycle. ``make reset-timing``
   reports the paths from each synchronized reset to the outputs and from
   ``scan_en`` in shift, and fails on a planted fault.
 
@@ -70,12 +76,12 @@ What it gained
 ~~~~~~~~~~~~~~
 
 ======================================= ============== ================
-Figure                                  1.3 (run 60)   Goal
+Figure                                  1.3 (run 62)   Goal
 ======================================= ============== ================
-Setup slack, slow, at Liberty 0.1.4     +0.1312 ns     +0.061 at least
-Hold slack, every corner and mode       +0.0773 ns     +0.003 at least
-Standard-cell area                      646,197 um2    652,000 at most
-Power at the workload (estimate)        59.154 mW      59.55 at most
+Setup slack, slow, at Liberty 0.1.4     +0.1575 ns     +0.061 at least
+Hold slack, every corner and mode       +0.0630 ns     +0.003 at least
+Standard-cell area                      647,191 um2    652,000 at most
+Power at the workload (estimate)        59.295 mW      59.55 at most
 DRC markers                             0              0
 ======================================= ============== ================
 
@@ -86,17 +92,13 @@ release 1.1's layout at that revision.
 Listed misses
 ~~~~~~~~~~~~~
 
-* Not signed off: run 60 fails its crossing check, and run 61, the layout
-  of the head's RTL, stopped at the ECO's shift check (setup -0.655 ns in
-  scan shift on ``core_rst_n``'s bypass to the fabric side's
-  synchronizer).
-* The committed views and ``runs/signoff.csv`` are run 60's, whose gate on
-  ``req`` and ``ack`` still took the first synchronizer stage.
 * The routing stage and the clock tree leave about 1,300 hold buffers; the
   trial to take back the unneeded ones (run 56) was stopped.
-* The short-pulse bench cases were added after run 60's mutants check,
-  which kept the pulse flop's memory cut as a survivor; no mutants check
-  has run since.
+* Run 62's mutants check kept bit 25 of the drop counter stuck at 0, which
+  changes DROP_COUNT only after 2^25 dropped beats; no bench run reaches
+  it. The partial store's control mutant (line 109) also survives.
+* The final stage's own timing report reads the constraints before the
+  parasitics, so its port-path figures differ from sign-off's.
 
 arlon_cov 1.2, not released
 ---------------------------

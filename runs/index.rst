@@ -71,6 +71,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 59    9e816af+    ECO round    n/a      n/a      n/a      n/a       n/a   n/a        `layout_1_3.rst`
 60    0b01221     record       +0.1312  0        +0.0773  0         0     646,197    `layout_1_3.rst`
 61    12c82e2     ECO round    +0.157   0        +0.063   0         0     n/a        `layout_1_3.rst`
+62    02783d3     record       +0.1575  0        +0.0630  0         0     647,191    `layout_1_3.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -140,15 +141,18 @@ wrote to ``runs/signoff.csv``. The machine was replaced before the verdict,
 the DRC result and the own checks were read, so its DRC column is n/a.
 
 Runs 55 to 61 lay out the power-up mend (``layout_1_3.rst``) at eight
-threads. Run 55 built commit 9e816af from the RTL through the routing
-stage; its figures are the flow's extraction of the routed design. Runs 56
-to 59 are trials of the routed ECO on run 55's routed database, from a
-working tree with changes on top of that commit (+). Run 56 stopped in its
-first round and has no figures. Run 57's are the flow's extraction after its
-third round, and run 58's are sign-off's slack, power and placement checks
+threads. Run 55 built commit 9e816af from the RTL through the routing stage;
+its figures are the flow's extraction of the routed design. Runs 56 to 59
+are trials of the routed ECO on run 55's routed database, from a working
+tree with changes on top of that commit (+). Run 56 stopped in its first
+round and has no figures. Run 57's are the flow's extraction after its third
+round, and run 58's are sign-off's slack, power and placement checks
 (``signoff run --only``) on its final database. Run 59 was stopped
 unfinished. Run 60 is the ECO of commit 0b01221 on the same routed database,
 judged by ``make record``, whose figures ``runs/signoff.csv`` holds. Run 61
 built the RTL of the commit named through every stage; its figures are the
 flow's extraction after its third ECO round, with the hold of its shift
-round's start, and it stopped at the shift check.
+round's start, and it stopped at the shift check. Run 62 is the ECO of
+commit 7459e75 on run 61's routed database, whose stage inputs equal that
+commit's, and ``make record`` on its build at commit 02783d3; its figures
+are those that the record wrote to ``runs/signoff.csv``.

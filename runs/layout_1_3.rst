@@ -183,6 +183,68 @@ but estimated the path at -1.202 ns and extracted it at -0.655 ns, so
     shift: slow corner, setup, worst slack -0.6552 ns
     shift: FAIL, a shift-mode path misses, see build/arlon_cov/route/shift_hold.rpt
 
-The path was not read before the session's time ran out. Run 61 has no final
-database and no sign-off; run 60 stays the last record, and its views and
-figures are the committed ones.
+Run 61 has no final database and no sign-off.
+
+P4. The shift path and sign-off
+-------------------------------
+
+Run 61's shift-check failure, read on its routed database with its
+extraction and the shift constraints (before the ECO, slack -1.174 ns):
+``core_rst_n`` enters at the top edge near x = 822 um, passes its input
+buffer and the bypass gates (``_33307_``, ``_33308_``) at x = 1567 um, and
+then the core reset tree: eight buffers and one inverter that run down to
+y = 525 um and back up to the fabric side's reset synchronizer at
+(816, 1289) um, 70 um from the pin's input buffer. The pin's budget is counted from the mean register arrival
+(3.60 ns in scan shift at the slow corner), so the bound of 23.142 ns
+leaves 3.54 ns from the pin to the first stage, and the tree alone took
+3.0 ns. The acknowledge synchronizer's path ran through the same tree to
+the gate ahead of it (-0.384 ns). The driver step of the fourth round can
+only speed the first stage of that chain.
+
+The fourth round now moves the load pin at the end of such a chain (the
+first stage's D pin, or the input of the one gate between the chain and the
+endpoint) onto a new ``sg13g2_buf_4``, or ``sg13g2_inv_4`` where the chain's
+stages after its first buffer invert, whose input is on the net of the
+chain's first buffer and which is placed beside that buffer. The chain
+itself and its other loads are untouched. Commit 7459e75 also keeps a
+database that fails the shift check as ``eco_rejected.odb``.
+
+Run 62 ran the ECO of commit 7459e75 on run 61's routed database, whose
+stage inputs equal that commit's, at eight threads. Rounds 1 to 3 repeated
+run 61's figures exactly (extracted -0.041, -0.012 and +0.157 ns of setup).
+The fourth round started at -1.157 ns in shift, buffered ``_33308_`` and
+then moved both loads (the counts of tree stages include the new buffer on
+``_33308_``)::
+
+    eco: sg13g2_inv_4 eco_split_0 drives u_link_fabric.u_core_reset_sync.stage[0]$_DFF_PN0_/D from eco_drive_4_019690/X's net, past 10 tree stages, slack was -1.202 ns
+    eco: sg13g2_buf_4 eco_split_1 drives _62405_/C from eco_drive_4_019690/X's net, past 5 tree stages, slack was -0.491 ns
+    eco: extracted, slow corner, setup WNS 1.384 ns, TNS 0.000 ns, hold WNS 0.109 ns, TNS 0.000 ns
+    shift: slow corner, setup, worst slack 1.3842 ns
+    shift: PASS
+
+The final stage, the models and the views followed, ``make hand-off``
+committed the views (commit 02783d3), and ``make record`` on that build
+ended::
+
+    SIGNOFF PASS arlon_cov: 31 passed; not applicable: frozen, levels, record
+
+with the floorplan check, every own check and ``make reset-timing`` passing
+after it. A ``signoff run --only crossings`` on the same final database,
+before the record, had passed 12 of 12 items.
+
+======================== ============ ==============
+Figure                   Run 62       Goal
+======================== ============ ==============
+Cell area                647,191 um2  652,000 at most
+Power at the workload    59.295 mW    59.55 at most
+Setup slack, slow        +0.1575 ns   +0.061 at least
+Hold slack               +0.0630 ns   +0.003 at least
+======================== ============ ==============
+
+The mutants check passed its bars (29 of 30, two others proved equivalent;
+19 of 20 in control). Its draw kept bit 25 of the core's drop counter stuck
+at 0 (``cov_link_core.sv`` line 140), which changes DROP_COUNT only after
+2^25 dropped beats, about 33.5 million ``core_clk`` cycles at one beat a
+cycle; the bench cannot preset the counter through the ports, so no test
+was added, and the survivor is listed. The partial store's control mutant
+(line 109) survives as before.

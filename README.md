@@ -8,16 +8,19 @@ L = 3, and sends each finished matrix to the angle solver as exact 32-bit sums.
 It is hardened as one flat block (`arlon_cov`) on IHP SG13G2 with a 140 MHz
 core clock, a 100 MHz register clock, eight SRAM macros and about 38,000 cells.
 
-![Routed block](runs/routed_run60.png)
+![Routed block](runs/routed_run62.png)
 
 The head is release 1.3. It mends the settings crossing after a reset of
 either domain, takes both resets on clock edges so that no port output
 moves at an untimed moment, keeps a domain's power-up state from reaching
 the other domain, times `scan_en` in scan shift, and lays the block out
 again from the RTL at the kit's standard-cell Liberty, revision 0.1.4,
-which the locked limits time. `make record` on that layout (run 60 at
-commit 0b01221, [runs/layout_1_3.rst](runs/layout_1_3.rst)) ends in
-`SIGNOFF FAIL arlon_cov (not signed off): 29 passed; failed: crossings, goals; not applicable: frozen, levels, record`. Every goal is met on that layout (cell area, power, setup and hold), and DRC, LVS, the bench, the netlists' simulation and every own check pass; the crossing check fails, because the gate that keeps a domain's power-up state from the other domain took its reset synchronizer's first stage into logic toward the other domain, and the pending list still held a power row that nothing failed. The head mends the gate in the RTL and lists the new crossings, but its layout (run 61) stopped at the ECO's shift-mode check (setup -0.655 ns in scan shift) and has no sign-off: the committed views and `runs/signoff.csv` are run 60's, one gate older than the RTL, and release 1.3 is not signed off.
+which the locked limits time. `make record` on that layout (run 62 at
+commit 02783d3, [runs/layout_1_3.rst](runs/layout_1_3.rst)) ends in
+`SIGNOFF PASS arlon_cov: 31 passed; not applicable: frozen, levels, record`.
+Every goal is met (cell area, power, setup and hold), and the floorplan
+check, every own check and `make reset-timing` pass on the same build. The
+committed views and `runs/signoff.csv` are run 62's.
 
 Release 1.1 at commit ab11579 stays the release: `make release` from a fresh
 clone of that commit (run 35) ends in `SIGNOFF PASS arlon_cov: 32 passed;
@@ -34,7 +37,7 @@ are listed in the specification.
 
 ## Targets and results
 
-Release 1.3's figures come from run 60 (`make record` at commit 0b01221,
+Release 1.3's figures come from run 62 (`make record` at commit 02783d3,
 [runs/layout_1_3.rst](runs/layout_1_3.rst)), with its clock report and port
 budgets. Release 1.1's
 figures come from run 34 (`make record` from a fresh clone at
@@ -46,33 +49,33 @@ at commit ab11579 for 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst)),
 run 14 at 95f9102 for 1.0 ([runs/release_1_0.rst](runs/release_1_0.rst)).
 Power and IR drop rest on the SRAMs' Liberty views, so they are estimates.
 
-| Target | Specification | Release 1.3, not signed off | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
+| Target | Specification | Release 1.3 | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; **not signed off** (`SIGNOFF FAIL` in run 60: crossings, and a stale pending row) | run 60, 0b01221 | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
-| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | 646,197 um2 (652,000 at most for 1.3) | sign-off `placement`, `goals`, run 60, 0b01221 | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
-| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | 59.154 mW (59.55 at most for 1.3); clock network 8.11, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 60, 0b01221 | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
-| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.1312 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, `goals`, run 60, 0b01221 | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
-| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0773 ns | sign-off `slack`, `goals`, run 60, 0b01221 | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
-| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 60, 0b01221 | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
-| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items, with the directed reset and power-up cases), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 60, 0b01221 | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20; survivors: the pulse flop's memory cut in `cov_reset_sync` (the short-pulse cases added after it catch it) and the partial store's line 109 | sign-off `mutants`, run 60, 0b01221 | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
-| Coverage | 90% of lines and branches | 100% of lines (625 of 625), 99.58% of branches (235 of 236) | sign-off `coverage`, run 60, 0b01221 | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
-| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,408 after synthesis (33,792 without buffers and ties), 4,362 flops | synthesis, run 60, 0b01221 | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
-| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 60, 0b01221 | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
-| Starting utilization | 46%, which fixes the outline at RTL freeze | 46.3% with the current netlist on the same outline | floorplan, own outline check, run 60, 0b01221 | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
-| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 60, 0b01221 | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
-| Port skew, clock slew | sign-off clocks check | pass; port skew 0.51 ns, clock slew 117 ps; the partial banks' read registers are listed as clocked apart | sign-off `clocks`, run 60, 0b01221 | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
-| Clock insertion delay and skew at the port registers | measured | core_clk 2.727 to 4.007 ns (skew 1.280) slow, 1.075 to 1.517 ns (0.443) fast; fabric_clk 1.351 to 1.467 ns (skew 0.117) slow, 0.530 to 0.584 ns (0.054) fast | `make clock-report`, run 60, 0b01221 | core_clk 2.704 to 3.287 ns (skew 0.583) slow, 1.051 to 1.277 ns (0.226) fast; fabric_clk 1.052 to 1.182 ns (0.129) slow, 0.425 to 0.488 ns (0.063) fast | `make clock-report`, run 34, f17ba41 | core_clk 1.646 to 2.139 ns (0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | run 13, d792181 |
-| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 60, 0b01221 | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
-| Global-route overflow | 0 | 0 after the routing stage's final global route | run 60, 0b01221 | 0 | run 34, f17ba41 | 0 | run 13, d792181 |
-| Static IR drop | 3% per rail | 0.102% on the worse rail (estimate) | sign-off `ir`, run 60, 0b01221 | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
-| Antennas | none | none | sign-off `antenna`, run 60, 0b01221 | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
-| DRC | clean | 0 violations | sign-off `drc`, run 60, 0b01221 | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
-| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 60, 0b01221 | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
-| Equivalence to synthesis and RTL | proved | pass (41 of 15,753 RTL points by random cycles) | sign-off `equiv`, `rtl`, run 60, 0b01221 | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
-| Clock-domain crossings | every crossing listed and checked | **fail**: the gate on `req` and `ack` took the reset synchronizer's first stage, and the new crossings were not listed; the head's RTL and crossing list mend both, but its layout (run 61) is not finished | sign-off `crossings`, run 60, 0b01221 | pass | sign-off `crossings`, run 34, f17ba41 | pass | run 13, d792181 |
-| Planted faults | each caught | 10 of 10 | sign-off `faults`, run 60, 0b01221 | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
-| Reset and scan enable paths | outputs move only at timed moments; `scan_en` timed in shift | each synchronized reset times into the outputs that it gates (worst +0.403 ns setup, the matrix stream) and reaches none of them through a clear arc; scan_en +15.21 ns setup, +0.058 ns hold in shift | `make reset-timing`, run 60, 0b01221 | not timed (resets through clear arcs, scan_en held) | | not timed | |
+| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; signed off (`SIGNOFF PASS` in run 62) | run 62, 02783d3 | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
+| Cell area (1.1 target) | 648,000 um2 at most in 1.1 | 647,191 um2 (652,000 at most for 1.3) | sign-off `placement`, `goals`, run 62, 02783d3 | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
+| Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | 59.295 mW (59.55 at most for 1.3); clock network 8.15, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 62, 02783d3 | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
+| Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.1575 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, `goals`, run 62, 02783d3 | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
+| Hold, every corner and mode | 0 ns or better; +0.003 ns at least in 1.1 | +0.0630 ns | sign-off `slack`, `goals`, run 62, 02783d3 | +0.0436 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0033 ns | run 13, d792181 |
+| Sustained throughput | 20 cycles per snapshot at most | 20 | bench `+test=workload`, run 62, 02783d3 | 20 | bench `+test=workload`, run 34, f17ba41 | 20 | run 13, d792181 |
+| Bench, bit-exact matrices | every run passes | every bench run passes (16 of 16 items, with the directed reset and power-up cases), 24 of 24 on both netlists | sign-off `bench`, `gatesim`, run 62, 02783d3 | 12 of 12 runs, and 24 of 24 on both netlists from four starts | sign-off `bench`, `gatesim`, run 34, f17ba41 | the same | run 13, d792181 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 (two proved equivalent), 19 of 20; survivors: bit 25 of the drop counter stuck at 0 (it takes 2^25 dropped beats to reach, see Open) and the partial store's line 109 | sign-off `mutants`, run 62, 02783d3 | 29 of 30, 19 of 20 | sign-off `mutants`, run 34, f17ba41 | 30 of 30, 19 of 20 | run 13, d792181 |
+| Coverage | 90% of lines and branches | 100% of lines (625 of 625), 99.58% of branches (235 of 236) | sign-off `coverage`, run 62, 02783d3 | 100% of lines (610 of 610), 99.56% of branches (227 of 228) | sign-off `coverage`, run 34, f17ba41 | 100%, 99.57% (230 of 231) | run 13, d792181 |
+| Cells | about 39,000 (the first plan was 31,000), 62,000 at most | 38,248 after synthesis (33,632 without buffers and ties), 4,362 flops | synthesis, run 62, 02783d3 | 38,160 (33,650 without buffers and ties) | synthesis, run 34, f17ba41 | 39,141 (34,631) | run 13, d792181 |
+| Outline | die 2,860,000 to 2,869,000 um2, aspect 1.27 to 1.33 | the same as 1.1 | sign-off `goals`, own outline check, run 62, 02783d3 | die 1926.24 x 1489.32 um, 2,868,788 um2, 1.293 | sign-off `goals`, own outline check, run 34, f17ba41 | the same | run 13, d792181 |
+| Starting utilization | 46%, which fixes the outline at RTL freeze | 46.3% with the current netlist on the same outline | floorplan, own outline check, run 62, 02783d3 | 45.95% at freeze (run 3); 46.27% with the current netlist on the same outline | own outline check, run 34, f17ba41 | 46.59% | run 13, d792181 |
+| Pins, layers, positions, supply pattern | the same as 1.0 in 1.1 | equal to 1.0's abstract and pin order | `make compare-views`, run 62, 02783d3 | equal to 1.0's abstract and pin order | `make compare-views`, run 34, f17ba41 | reference | 95f9102 |
+| Port skew, clock slew | sign-off clocks check | pass; port skew 0.65 ns, clock slew 135 ps; the partial banks' read registers are listed as clocked apart | sign-off `clocks`, run 62, 02783d3 | pass; port skew 0.61 ns (shift mode, at most 1.2), clock slew 120 ps | sign-off `clocks`, run 34, f17ba41 | pass; port skew 0.25 ns | run 13, d792181 |
+| Clock insertion delay and skew at the port registers | measured | core_clk 3.054 to 3.946 ns (skew 0.892) slow, 1.192 to 1.483 ns (0.291) fast; fabric_clk 1.212 to 1.394 ns (skew 0.182) slow, 0.496 to 0.549 ns (0.054) fast | `make clock-report`, run 62, 02783d3 | core_clk 2.704 to 3.287 ns (skew 0.583) slow, 1.051 to 1.277 ns (0.226) fast; fabric_clk 1.052 to 1.182 ns (0.129) slow, 0.425 to 0.488 ns (0.063) fast | `make clock-report`, run 34, f17ba41 | core_clk 1.646 to 2.139 ns (0.493) slow, 0.723 to 0.903 ns (0.180) fast; fabric_clk 0.749 to 0.792 ns (0.044) slow, 0.321 to 0.341 ns (0.020) fast | run 13, d792181 |
+| Slew, capacitance, fanout | Liberty and macro pin limits | pass, 19 of 19 | sign-off `electrical`, run 62, 02783d3 | pass, 19 of 19 | sign-off `electrical`, run 34, f17ba41 | pass, 19 of 19 | run 13, d792181 |
+| Global-route overflow | 0 | 0 after the routing stage's final global route | run 62, 02783d3 | 0 | run 34, f17ba41 | 0 | run 13, d792181 |
+| Static IR drop | 3% per rail | 0.094% on the worse rail (estimate) | sign-off `ir`, run 62, 02783d3 | 0.100% on VDD, 0.094% on VSS, within the block's 0.5% share of the chip's 3% (estimate, as for power) | sign-off `ir`, run 34, f17ba41 | 0.139%, 0.147% | run 13, d792181 |
+| Antennas | none | none | sign-off `antenna`, run 62, 02783d3 | none | sign-off `antenna`, run 34, f17ba41 | none | run 13, d792181 |
+| DRC | clean | 0 violations | sign-off `drc`, run 62, 02783d3 | 0 violations, 862 rules in run 34 and 590 in run 35 (density not checked: the block has no fill, and the chip fills it) | sign-off `drc`, runs 34 and 35 | 0 violations, 862 rules in run 13 and 590 in run 14 | runs 13 and 14 |
+| LVS | clean | pass (SRAMs as the kit's black boxes) | sign-off `lvs`, run 62, 02783d3 | pass (SRAMs as the kit's black boxes, so their insides are not compared) | sign-off `lvs`, run 34, f17ba41 | pass | run 13, d792181 |
+| Equivalence to synthesis and RTL | proved | pass (40 of 15,753 RTL points by random cycles) | sign-off `equiv`, `rtl`, run 62, 02783d3 | pass (36 of 15,711 RTL points by random cycles, in the MAC array) | sign-off `equiv`, `rtl`, run 34, f17ba41 | pass (38 of 15,693 by random cycles, in MAC cell (0, 1)) | run 13, d792181 |
+| Clock-domain crossings | every crossing listed and checked | pass, 12 of 12 items (the pulse flops' clear and the reset bypass on their stated reason) | sign-off `crossings`, run 62, 02783d3 | pass | sign-off `crossings`, run 34, f17ba41 | pass | run 13, d792181 |
+| Planted faults | each caught | 10 of 10 | sign-off `faults`, run 62, 02783d3 | 9 of 9 | sign-off `faults`, run 34, f17ba41 | 6 of 6 | run 13, d792181 |
+| Reset and scan enable paths | outputs move only at timed moments; `scan_en` timed in shift | each synchronized reset times into the outputs that it gates (worst +1.336 ns setup, the matrix stream) and reaches none of them through a clear arc; scan_en +15.04 ns setup, +0.283 ns hold in shift | `make reset-timing`, run 62, 02783d3 | not timed (resets through clear arcs, scan_en held) | | not timed | |
 
 Run records are in [runs/](runs/index.rst).
 
@@ -98,23 +101,24 @@ kit's Liberty 0.1.4, with `scan_en` timed in shift and the reset paths into
 the outputs timed (`make reset-timing`); the electrical limits, LVS and
 static IR drop; the cell area and power goals; the hand-off views that
 `make views` writes, with the abstract, both timing models and the pin
-order committed in `views/` (run 60's) and held to the rebuilt ones, the
+order committed in `views/` (run 62's) and held to the rebuilt ones, the
 abstract and pin order held equal to 1.0's; the [integration
 notes](doc/integration.rst); release 1.0 (run 14) and release 1.1 (run 35),
-with every 1.1 target met.
+with every 1.1 target met; and release 1.3's whole sign-off at the locked
+limits (run 62), with every goal met.
 
 Open:
 
-- Release 1.3 is not signed off. Run 60's record meets every goal but
-  fails the crossing check; the head's RTL mends the gate and lists the
-  crossings, but run 61, its layout, stopped at the ECO's shift check: the
-  fourth round buffered one slow driver and left `core_rst_n`'s path
-  through the bypass to the fabric side's synchronizer 0.655 ns short in
-  scan shift. The committed views and `runs/signoff.csv` are run 60's,
-  one gate older than the RTL. The next step is that layout's shift path
-  and a whole sign-off of it.
-- Run 61's second ECO round stopped its setup repair on RSZ-0074 (a net
-  without a whole global route); the round now goes on after such a stop.
+- One mutant of run 62's draw survives that no bench can reach: bit 25
+  of the core's 32-bit drop counter stuck at 0 changes DROP_COUNT only
+  after 2^25 dropped beats, about 33.5 million `core_clk` cycles at one
+  beat a cycle, and the bench cannot preset the counter through the ports.
+  It stays listed, without a test. The control mutant in the partial store
+  (line 109) also survives, as in 1.0.
+- In runs 61 and 62 the second ECO round's setup repair stopped on
+  RSZ-0074 (a net without a whole global route) before it changed
+  anything; the round goes on after such a stop, and the third round's
+  driver step and repair closed setup.
 - The crossing check takes the reset pins' clear of the synchronizers'
   pulse flops on its stated reason (scheme `other`), as it does the reset
   pins' bypass in scan shift; it verifies the structure of every other
@@ -122,7 +126,8 @@ Open:
 - The routed ECO repairs on placement estimates for the nets that it adds or
   changes, which miss routed detours: runs 55 and 57 extracted 0.35 to
   0.63 ns below their repairs until weak repeaters were kept out. It now
-  takes four rounds, the fourth for the shift mode's reset paths, and run
+  takes four rounds, the fourth for the shift mode's reset paths (whose
+  crossings it drives from the head of the reset tree), and run
   57's fourth round ended with an error status after writing its database,
   which a rerun of that round did not repeat. Its first round still routes
   again the nets beside run 47's Metal2 notch at (373.92, 1081.75), a place
@@ -132,18 +137,21 @@ Open:
   pins. Taking back those that extraction shows unneeded (450 of them on run
   55's routed design) was tried in run 56 and stopped: `remove_buffers`
   refused them and removing them by hand broke the parasitics estimator.
+- The final stage's own timing report reads the constraints before the
+  parasitics, so `at_mean_arrival` picks its port budgets' reference pins
+  on estimates: on run 62 it read +0.131 ns of setup where sign-off read
+  +0.1575 ns. Only the ECO rounds read them again after the extraction.
 - The flow repairs the shift mode only in its routed ECO (the hold of
   `scan_en` and of the reset pins, and the reset pins' bypass paths);
   earlier stages hold `scan_en` and `test_mode` at 0.
-- The models' `max_clock_tree_path` of `core_clk` lies 1.59 ns after
-  the mean register arrival at the slow corner (4.758 against 3.17 ns) and
-  0.58 ns at the fast one, because the partial banks' read registers are
+- The models' `max_clock_tree_path` of `core_clk` lies 1.12 ns after
+  the mean register arrival at the slow corner (4.521 against 3.41 ns) and
+  0.38 ns at the fast one, because the partial banks' read registers are
   clocked late on purpose. A chip that balances the block's clock pins by
-  that attribute leaves outputs short of hold at the neighbour (109 output
-  hold arcs at the slow corner); balanced by the mean arrival, every port
-  meets its budget (`make port-budgets`, run 60).
-- One mutant survives without changing any port: the control mutant in the partial store (line 109), as in 1.0. Run 60 also kept the pulse flop's memory cut, which the short-pulse cases now catch on the head's RTL; no mutants check has run since they were added.
-- Read against the budgets from the clock pin, the timing models leave 191
+  that attribute leaves outputs short of hold at the neighbour (98 output
+  hold arcs at the slow corner) and four setup arcs short; balanced by the
+  mean arrival, every port meets its budget (`make port-budgets`, run 62).
+- Read against the budgets from the clock pin, the timing models leave 199
   setup and output arcs and every input's hold short, because every
   arc contains the block's clock insertion delay.
 
@@ -184,8 +192,8 @@ output that a reset reaches through a clear arc, and times `scan_en` in
 shift. Its run time depends on the machine. For 1.1, `make record` took
 about 1 h 27 min (run 34) and `make release` 1 h 8 min (run 35) on one
 machine; on this one, run 55 took 34 minutes from synthesis to the routed
-design (eight threads from the clock tree on), run 60's four ECO rounds and
-the final stage, models and views 37 minutes, and run 60's sign-off about 25
+design (eight threads from the clock tree on), run 62's four ECO rounds and
+the final stage, models and views 37 minutes, and run 62's sign-off about 30
 minutes, 20 of them in DRC, with the own checks after it.
 `make record` is the same run with `--record`, which writes the figures to
 `runs/signoff.csv` (commit that file afterwards; CI can't record), and
