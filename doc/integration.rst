@@ -14,9 +14,9 @@ The ports and registers are specified in the interface document, and the
 internal design in the specification. These notes cover what you need to
 place, connect, time and power the block in the chip. They describe the
 block at the head of the repository, release 1.3, whose record (run 62,
-``make record`` at commit 02783d3) ends in ``SIGNOFF PASS``. Release 1.1
-(commit ab11579) is the last version released by ``make release``, and its
-notes are at that commit. Figures come from run 62 unless a section names
+``make record`` at commit 02783d3) ends in ``SIGNOFF PASS`` and which
+``make release`` signed off from a fresh build (run 63). Release 1.1's notes
+are at commit ab11579. Figures come from run 62 unless a section names
 another run.
 
 Changes from release 1.1

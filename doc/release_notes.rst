@@ -1,8 +1,8 @@
 Release notes
 =============
 
-arlon_cov 1.3, signed off
--------------------------
+arlon_cov 1.3
+-------------
 
 Release 1.3 is release 1.1's design with four faults of the resets and the
 settings crossing mended, the scan enable timed in scan shift, and a new
@@ -14,8 +14,11 @@ revision 0.1.4, which the locked limits time. ``make record`` on its layout
 
 Every goal was met, and the floorplan check, every own check and ``make
 reset-timing`` passed on the same build. The committed views and
-``runs/signoff.csv`` are run 62's. Release 1.1 (commit ab11579) stays the
-last release made by ``make release``.
+``runs/signoff.csv`` are run 62's. ``make release`` rebuilt the block from a
+fresh clone of commit 7be7ed7 into an empty build folder with the same
+figures, and on that build a clone of commit 2a4cbe7 ended (run 63)::
+
+    SIGNOFF PASS arlon_cov: 32 passed; not applicable: frozen, levels
 
 What changed
 ~~~~~~~~~~~~
@@ -105,12 +108,11 @@ arlon_cov 1.2, not released
 
 Release 1.2 was to be release 1.1's layout signed off against the kit's
 standard-cell Liberty, revision 0.1.4, by a timing ECO on 1.1's routed
-database. It is not released, and release 1.1 (commit ab11579) stays the
-release. The ECO's best result, from ``make signoff`` at commit afb62eb
+database. It is not released; release 1.3 took its place. The ECO's best result, from ``make signoff`` at commit afb62eb
 (run 45), misses setup at the slow corner by 0.0176 ns, where the
 specification asks for +0.061 ns. Seven attempts, each on a different
 cause, missed that target (runs 37 to 43, ``runs/library_eco_1_2.rst``), so
-the misses are listed in ``signoff/pending`` with their best figure and
+the misses were listed in ``signoff/pending`` with their best figure and
 what limits them. Sign-off of the ECO's result::
 
     SIGNOFF FAIL arlon_cov (not signed off): 30 passed; failed: slack, rebuilt, goals; not applicable: levels

@@ -72,6 +72,7 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 60    0b01221     record       +0.1312  0        +0.0773  0         0     646,197    `layout_1_3.rst`
 61    12c82e2     ECO round    +0.157   0        +0.063   0         0     n/a        `layout_1_3.rst`
 62    02783d3     record       +0.1575  0        +0.0630  0         0     647,191    `layout_1_3.rst`
+63    2a4cbe7     release      +0.1575  0        +0.0630  0         0     647,191    `layout_1_3.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -155,4 +156,7 @@ flow's extraction after its third ECO round, with the hold of its shift
 round's start, and it stopped at the shift check. Run 62 is the ECO of
 commit 7459e75 on run 61's routed database, whose stage inputs equal that
 commit's, and ``make record`` on its build at commit 02783d3; its figures
-are those that the record wrote to ``runs/signoff.csv``.
+are those that the record wrote to ``runs/signoff.csv``. Run 63 is ``make
+release``: a fresh clone of commit 7be7ed7 built every stage into an empty
+build folder and signed off there, and a clone of commit 2a4cbe7 then ran
+``make release`` on that build; its figures are that sign-off's.

@@ -248,3 +248,23 @@ at 0 (``cov_link_core.sv`` line 140), which changes DROP_COUNT only after
 cycle; the bench cannot preset the counter through the ports, so no test
 was added, and the survivor is listed. The partial store's control mutant
 (line 109) survives as before.
+
+P5. Release
+-----------
+
+Run 63 is ``make release`` from a fresh clone of commit 7be7ed7, whose stage
+inputs equal run 62's, into an empty build folder at eight threads. Every
+stage repeated run 62's figures: the routed design extracted at -0.117 ns
+as in run 61, the shift round at +1.384 ns, and the sign-off wrote a
+``runs/signoff.csv`` equal to the committed one. That clone lies outside
+the folder that holds the locked limits, so its verdict (``SIGNOFF PASS
+arlon_cov: 31 passed; not applicable: lock, frozen, levels``) left the lock
+out. A clone of commit 2a4cbe7 beside the project, given that build, then
+ran ``make release`` again; the stage stamps held, the GDS, models and views
+were written again from the same final database because the clone's files
+are newer, and it ended::
+
+    SIGNOFF PASS arlon_cov: 32 passed; not applicable: frozen, levels
+
+with the floorplan check, every own check and ``make reset-timing``
+passing after it.

@@ -22,10 +22,13 @@ Every goal is met (cell area, power, setup and hold), and the floorplan
 check, every own check and `make reset-timing` pass on the same build. The
 committed views and `runs/signoff.csv` are run 62's.
 
-Release 1.1 at commit ab11579 stays the release: `make release` from a fresh
-clone of that commit (run 35) ends in `SIGNOFF PASS arlon_cov: 32 passed;
-not applicable: frozen, levels`, against the flow platform's older Liberty,
-revision 0.1.3. Release 1.2, a library ECO on 1.1's layout, was not released
+`make release` then rebuilt the block from a fresh clone of commit
+7be7ed7 into an empty build folder, with the same figures, and on that build
+a clone of commit 2a4cbe7 ended in `SIGNOFF PASS arlon_cov: 32 passed; not
+applicable: frozen, levels` (run 63, [runs/layout_1_3.rst](runs/layout_1_3.rst)),
+so release 1.3 is the release. Release 1.1 at commit ab11579 was released
+by `make release` from a fresh clone (run 35) against the flow platform's
+older Liberty, revision 0.1.3. Release 1.2, a library ECO on 1.1's layout, was not released
 (best setup -0.0176 ns at 0.1.4) and builds from commit 47e6de4; release 1.0
 builds from 95f9102. The [release notes](doc/release_notes.rst) list what
 each release holds and leaves open, and the [integration
@@ -51,7 +54,7 @@ Power and IR drop rest on the SRAMs' Liberty views, so they are estimates.
 
 | Target | Specification | Release 1.3 | Run, commit | Release 1.1 | Run, commit | Release 1.0 | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; signed off (`SIGNOFF PASS` in run 62) | run 62, 02783d3 | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
+| Standard-cell Liberty signed off against | the kit's current revision (0.1.4 in the locked limits from 1.2 on) | 0.1.4, the kit's; signed off (`SIGNOFF PASS` in run 62, and in run 63's `make release`) | run 62, 02783d3 | 0.1.3, the flow platform's copy | run 35, ab11579 | 0.1.3 | run 14, 95f9102 |
 | Cell area (1.1 target) | 648,000 um2 at most in 1.1 | 647,191 um2 (652,000 at most for 1.3) | sign-off `placement`, `goals`, run 62, 02783d3 | 645,417 um2 | sign-off `placement`, `goals`, run 34, f17ba41 | 704,991 um2 | run 13, d792181 |
 | Power at the sustained workload (1.1 target) | 67.3 mW at most in 1.1, same workload and activity source as 1.0 | 59.295 mW (59.55 at most for 1.3); clock network 8.15, SRAMs 9.59 (estimate) | sign-off `power`, `goals`, run 62, 02783d3 | 57.85 mW at the typical corner, 7.81 of it in the clock network and 9.59 in the SRAMs (estimate: the SRAMs' power comes from their Liberty views, and glitches are left out) | sign-off `power`, `goals`, run 34, f17ba41 | 70.85 mW (clock network 14.66, SRAMs 9.59) | run 13, d792181 |
 | Setup at 140 MHz, slow corner | 0 ns or better; +0.061 ns at least in 1.1 | +0.1575 ns at 0.1.4 (+0.061 at least) | sign-off `slack`, `goals`, run 62, 02783d3 | +0.0641 ns | sign-off `slack`, `goals`, run 34, f17ba41 | +0.0614 ns | run 13, d792181 |
@@ -104,8 +107,8 @@ static IR drop; the cell area and power goals; the hand-off views that
 order committed in `views/` (run 62's) and held to the rebuilt ones, the
 abstract and pin order held equal to 1.0's; the [integration
 notes](doc/integration.rst); release 1.0 (run 14) and release 1.1 (run 35),
-with every 1.1 target met; and release 1.3's whole sign-off at the locked
-limits (run 62), with every goal met.
+with every 1.1 target met; and release 1.3 at the locked limits (record run
+62, release run 63), with every goal met.
 
 Open:
 
