@@ -98,6 +98,16 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(LOGS)/gds.log 2>&1 || { tail $(LOGS)/gds.log; exit 1; }
 	@grep '^stream: written' $(LOGS)/gds.log
 
+# The kit's DRC decks, main and extra rules, on windows around every SRAM macro with the macros' own
+# layouts in them, since sign-off reads the kit's macros as black boxes (scripts/macro_drc.py says how)
+MACRO_DRC_DIR := $(BUILD)/macro_drc
+.PHONY: macro-drc
+macro-drc: $(FINAL_GDS) scripts/macro_drc.py
+	@mkdir -p $(LOGS)
+	rm -rf $(MACRO_DRC_DIR)
+	python3 scripts/macro_drc.py $(FINAL_GDS) $(TOP) $(MACRO_DRC_DIR) --jobs 4 > $(LOGS)/macro_drc.log 2>&1; \
+		status=$$?; grep -v ' at the cut: ' $(LOGS)/macro_drc.log; exit $$status
+
 # Hand-off views in one folder, with each mode's constraints written out as numbers
 # The abstract and both models are headed with a line that names their generator, as the
 # repository's views folder holds them; sign-off's rebuilt check compares the two.
@@ -197,7 +207,7 @@ power-sources: $(FINAL_DB)
 SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; signoff run -j 8 signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan own-checks reset-timing CHECK_STAGE=final || status=1; \
+	$(MAKE) -k check-floorplan own-checks reset-timing macro-drc CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Sign-off that writes its figures to runs/signoff.csv, for a kept layout (CI can't record)

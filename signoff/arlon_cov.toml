@@ -47,6 +47,14 @@ command = "sh -c 'CHECK_NETLIST=build/arlon_cov/final/arlon_cov.v openroad -exit
 says = "LATENCY FAIL"
 needs = ["build/arlon_cov/final/arlon_cov.v"]
 
+# The macro DRC check must catch two macro rows that touch
+[[fault]]
+name = "macro_touch"
+build = "python3 tests/faults/macro_touch.py build/arlon_cov/final/arlon_cov.gds arlon_cov"
+command = "python3 scripts/macro_drc.py build/arlon_cov/final/arlon_cov.gds arlon_cov build/fault_macro_drc --rows-at 744.66"
+says = "MACRO DRC FAIL"
+needs = ["build/arlon_cov/final/arlon_cov.gds"]
+
 # The outline check must catch a core of the wrong size
 [[fault]]
 name = "outline_shrink"
