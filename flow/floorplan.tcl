@@ -65,7 +65,12 @@ set partial_banks [banks $partial_master]
 
 # Stack four rows in each column, flush with the west and east core edges
 # Rows 1 and 3 face south (R0) and rows 2 and 4 face north (MX), so each pair of rows faces one band
-# and rows 2 and 3 stand back to back at the middle.
+# and rows 2 and 3 stand back to back at the middle, macro_gap apart. The kit's SRAM layouts draw
+# NWell out to their outline and Metal2 to within 0.03 um of the edge that rows 2 and 3 turn to each
+# other, so the two rows may not touch: touching, they break the kit's NW.b (0.62 um) and M2.b
+# (0.21 um) rules, which sign-off does not see, since it reads the kit's macros as black boxes.
+# 1.26 um is twice the NWell space, and make macro-drc checks the result.
+set macro_gap 1.26
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
@@ -73,12 +78,12 @@ set core_y1 [expr {$margin_y + $core_height}]
 set middle [expr {$core_y0 + $core_height / 2}]
 proc snap {value} { expr {round($value * 200) / 200.0} }
 proc place_column {names master x} {
-    global core_y0 core_y1 middle dbu
+    global core_y0 core_y1 middle macro_gap dbu
     set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
     set rows [list \
         [list [expr {$core_y1 - $height}] R0] \
-        [list $middle MX] \
-        [list [expr {$middle - $height}] R0] \
+        [list [expr {$middle + $macro_gap / 2}] MX] \
+        [list [expr {$middle - $macro_gap / 2 - $height}] R0] \
         [list $core_y0 MX]]
     foreach name $names row $rows {
         lassign $row y orientation
