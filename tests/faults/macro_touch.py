@@ -1,7 +1,7 @@
 """Deliberate test bug: the queue bank in row 2 moves down until it touches the one in row 3.
 
 Usage: python3 tests/faults/macro_touch.py GDS TOP
-Rewrites the GDS in place, as the floorplan stood before the macros were set apart.
+Rewrites the GDS in place, with the two rows touching along the core's middle.
 """
 
 import sys
