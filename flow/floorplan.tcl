@@ -69,8 +69,10 @@ set partial_banks [banks $partial_master]
 # NWell out to their outline and Metal2 to within 0.03 um of the edge that rows 2 and 3 turn to each
 # other, so the two rows may not touch: touching, they break the kit's NW.b (0.62 um) and M2.b
 # (0.21 um) rules, which sign-off does not see, since it reads the kit's macros as black boxes.
-# 1.26 um is twice the NWell space, and make macro-drc checks the result.
-set macro_gap 1.26
+# The gap must also hold NW.b1, 1.8 um of PWell between NWell regions of different nets, since
+# sign-off's DRC, without the macros' taps, takes the two macros' NWells as different nets.
+# make macro-drc checks the result with the macros' full layouts.
+set macro_gap 2.52
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
