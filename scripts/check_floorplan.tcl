@@ -74,7 +74,14 @@ foreach master [list $queue_master $partial_master] {
         if {$x0 < $core_x0 - 0.001 || $x1 > $core_x1 + 0.001 || $y0 < $core_y0 - 0.001 || $y1 > $core_y1 + 0.001} { fail "$name lies outside the core" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
     }
-    if {abs([lindex $column 1 2] - [lindex $column 2 4]) > 0.01} { fail "$master rows 2 and 3 are not back to back" }
+    # Rows 2 and 3 stand back to back with a gap that holds the kit's NW.b1 (1.8 um of PWell between
+    # NWell regions of different nets, as sign-off's DRC reads the macros' NWells) and takes no cell row
+    set gap [expr {[lindex $column 1 2] - [lindex $column 2 4]}]
+    if {$gap < 1.8 - 0.001 || $gap > 3.78 + 0.001} {
+        fail [format "$master rows 2 and 3 are %.3f um apart, want 1.8 to 3.78 um" $gap]
+    } else {
+        pass [format "$master rows 2 and 3 back to back, %.3f um apart" $gap]
+    }
     pass "$master: four rows R0 MX R0 MX in the [expr {$master eq $queue_master ? "west" : "east"}] column"
 }
 foreach first $macros {
