@@ -175,6 +175,49 @@ if {$misses > 0} {
     puts "eco: after repair_design, [electrical_misses] slew and capacitance misses"
 }
 
+# Take out the weakest buffers with a single load on the paths near the setup target, from the third
+# round on
+# The routing stage's setup repair may put an sg13g2_buf_1 or sg13g2_buf_2 in front of one load of a net
+# to take it off a path that its estimates called critical. Run 65's worst path after extraction,
+# snap_tvalid into the ingest's occupancy[5] (+0.009 ns), ran through two of them, an sg13g2_buf_1 at
+# 0.187 ns and an sg13g2_buf_2 at 0.135 ns, each driving the path's next gate alone; repair_timing
+# can't rebuffer or unbuffer a routed net (RSZ-0074, RSZ-0075), and its third round stopped at
+# +0.042 ns on its estimates. Taking both out read +0.084 ns on the same estimates; making them
+# sg13g2_buf_4 read -0.029 ns, since the bigger input slows the weak gate ahead. The load goes back
+# onto the buffer's input net, whose wires are routed again.
+if {$round >= 3 && !$shift_round} {
+    set weak [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_target + 0.05}] -group_path_count 50 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+            if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} { dict set weak [get_full_name $cell] 1 }
+        }
+    }
+    foreach name [dict keys $weak] {
+        set inst [$block findInst $name]
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm X] getNet]
+        if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} continue
+        set loads {}
+        foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+        if {[llength $loads] != 1} continue
+        set master [[$inst getMaster] getName]
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $in_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        dict set split_nets [$in_net getName] $in_net
+        puts [format "eco: %s (%s) taken out, %s/%s back on %s" $name $master [[$load getInst] getName] \
+            [[$load getMTerm] getName] [$in_net getName]]
+    }
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $start_parasitics/$corner.spef
+    }
+}
+
 # Buffer the slow drivers on the paths that still miss the setup target, from the third round on
 # repair_timing can't build a buffer tree on a routed net, which has no global route (RSZ-0074), so it
 # leaves a weak gate on a long wire as it stands. In run 52, whose routing stage repaired slew to the
