@@ -212,10 +212,16 @@ if {$round >= 3 && !$shift_round} {
         puts [format "eco: %s (%s) taken out, %s/%s back on %s" $name $master [[$load getInst] getName] \
             [[$load getMTerm] getName] [$in_net getName]]
     }
+    # The extraction is read again for the nets that remain; its entries of the removed buffers and
+    # their output nets are expected to be missing, so those two warnings alone are held back here
     estimate_parasitics -placement
+    suppress_message STA 1648
+    suppress_message STA 1650
     foreach corner {slow fast} {
         read_spef -corner $corner $start_parasitics/$corner.spef
     }
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
 }
 
 # Buffer the slow drivers on the paths that still miss the setup target, from the third round on
