@@ -13,18 +13,19 @@ east to west.
 The ports and registers are specified in the interface document, and the
 internal design in the specification. These notes cover what you need to
 place, connect, time and power the block in the chip. They describe the
-block at the head of the repository, release 1.3, whose record (run 62,
-``make record`` at commit 02783d3) ends in ``SIGNOFF PASS`` and which
-``make release`` signed off from a fresh build (run 63). Release 1.1's notes
-are at commit ab11579. Figures come from run 62 unless a section names
-another run.
+block at the head of the repository, release 1.4, whose record (run 67,
+``make record`` at commit d5343e6, in a clone) ends in ``SIGNOFF
+PASS``; ``make release`` has not run on it yet. Release 1.4 is release 1.3
+with macro rows 2 and 3 set apart (see DRC around the SRAM macros) and laid
+out again. Release 1.1's notes are at commit ab11579. Figures come from run
+67 unless a section names another run.
 
 Changes from release 1.1
 ------------------------
 
 The abstract drops in for 1.1's and 1.0's: the outline, every pin with its
 layer, position and shape, the pin order and the TopMetal1 supply pattern
-are the same (``make compare-views``, run 62). The function and latencies are
+are the same (``make compare-views``, run 67). The function and latencies are
 the same. What changes for the chip:
 
 * Each reset pin is taken on its own clock. A domain enters reset on the
@@ -40,17 +41,20 @@ the same. What changes for the chip:
   falling.
 * The sign-off and the timing models in ``views/`` use the kit's
   standard-cell Liberty, revision 0.1.4 (1.1: the flow platform's 0.1.3).
-* The mean ``core_clk`` arrival over every flop is 3.41 ns at the slow corner
-  and 1.34 ns at the fast one (1.1: 3.10 and 1.21 ns), and the models'
-  ``max_clock_tree_path`` lies 1.12 ns and 0.38 ns after it (1.1: 0.53 and
-  0.23 ns), because the partial banks' read registers are clocked up to
-  1.1 ns after the mean. Balance the block's clock pins by the mean arrival
+* The mean ``core_clk`` arrival over every flop is 3.05 ns at the slow corner
+  and 1.18 ns at the fast one (1.1: 3.10 and 1.21 ns), and the models'
+  ``max_clock_tree_path`` lies 1.33 ns and 0.51 ns after it (1.1: 0.53 and
+  0.23 ns), because the partial banks' read registers are clocked after
+  the mean. Balance the block's clock pins by the mean arrival
   (see Clocks).
-* Workload power is 59.295 mW (1.1: 57.85 mW), and the static IR drop 0.094%
+* Workload power is 59.509 mW (1.1: 57.85 mW), and the static IR drop 0.091%
   on the worse rail (1.1: 0.100%).
+* Macro rows 2 and 3 stand 2.52 um apart (1.0 to 1.3: touching, which
+  breaks the kit's NW.b and M2.b), so the layout inside the block and the
+  abstract's obstructions change; the outline, pins and supply pins do not.
 * The block has 4362 flops (1.1: 4348), and chains 0 to 6 hold 593 or 594
   (1.1: 592 each).
-* Setup margin is 0.1575 ns and hold margin 0.0630 ns at revision 0.1.4 (1.1:
+* Setup margin is 0.0655 ns and hold margin 0.0678 ns at revision 0.1.4 (1.1:
   0.064 and 0.044 ns at 0.1.3).
 
 Views
@@ -122,42 +126,42 @@ the block's pins. In scan shift the chains do not cross domains, and the two
 final database with extracted parasitics and the 5% derates. A port register
 is a flop whose data, scan data or scan enable input is reached from an input
 port other than a clock, or whose output reaches an output port. The arrival
-of a pin is the midpoint of its early and late arrival. On run 62's layout:
+of a pin is the midpoint of its early and late arrival. On run 67's layout:
 
 ============== ======== ============= ================================== ========== ============
 Clock          Corner   Port          Insertion delay, min / mean / max  Skew       Mean over
                         registers     (ns)                               (ns)       every flop
                                                                                     (ns)
 ============== ======== ============= ================================== ========== ============
-``core_clk``   slow     970 of 4157   3.054 / 3.337 / 3.946              0.892      3.406
-``core_clk``   fast     970 of 4157   1.192 / 1.313 / 1.483              0.291      1.336
-``fabric_clk`` slow     182 of 205    1.212 / 1.280 / 1.394              0.182      1.280
-``fabric_clk`` fast     182 of 205    0.496 / 0.512 / 0.549              0.054      0.513
+``core_clk``   slow     971 of 4157   2.739 / 3.028 / 3.616              0.877      3.049
+``core_clk``   fast     971 of 4157   1.056 / 1.176 / 1.338              0.282      1.184
+``fabric_clk`` slow     182 of 205    1.268 / 1.311 / 1.437              0.169      1.310
+``fabric_clk`` fast     182 of 205    0.505 / 0.523 / 0.564              0.059      0.523
 ============== ======== ============= ================================== ========== ============
 
 The constraints count every port delay from the mean arrival over every flop
 of the clock (the last column), so your clock tree should reach the block's
-clock pins earlier than your own registers by that figure: 3.17 ns at the
-slow corner and 1.34 ns at the fast one on ``core_clk``, 1.28 ns and
-0.51 ns on ``fabric_clk``. Balanced that way, every arc meets its budget,
+clock pins earlier than your own registers by that figure: 3.05 ns at the
+slow corner and 1.18 ns at the fast one on ``core_clk``, 1.31 ns and
+0.52 ns on ``fabric_clk``. Balanced that way, every arc meets its budget,
 as sign-off's timing of the constraints shows (see Liberty models against
 the budgets).
 
 Do not balance by the models' ``max_clock_tree_path``, the latest leaf of
-each clock: on ``core_clk`` it is 4.52 ns at the slow corner and 1.72 ns at
-the fast one, 1.12 ns and 0.38 ns later than the mean, because the partial
-banks' read registers sit on the bank branch up to 1.1 ns after the mean to
-take the SRAMs' read data. ``fabric_clk``'s lies within 0.03 ns of its mean
-(1.30 and 0.52 ns). A tree builder that reads the insertion delay of a macro
+each clock: on ``core_clk`` it is 4.37 ns at the slow corner and 1.69 ns at
+the fast one, 1.33 ns and 0.51 ns later than the mean, because the partial
+banks' read registers sit on the bank branch after the mean to take the
+SRAMs' read data. ``fabric_clk``'s lies within 0.03 ns of its mean
+(1.34 and 0.54 ns). A tree builder that reads the insertion delay of a macro
 from that attribute must be given the mean figures instead, for example as
 a pin insertion delay on each clock pin. ``min_clock_tree_path``, the
-earliest leaf, is 1.83 ns and 0.76 ns on ``core_clk`` and 1.10 ns and
-0.46 ns on ``fabric_clk``.
+earliest leaf, is 1.38 ns and 0.59 ns on ``core_clk`` and 1.15 ns and
+0.47 ns on ``fabric_clk``.
 
 The eight SRAM macros are clocked ahead of the registers. Their lead, the mean
 arrival over every flop less the arrival at the macro's clock pin, is
-1.24 to 1.33 ns at the slow corner and 0.43 to 0.50 ns at the fast corner
-on run 62's layout (1.1: 1.28 to 1.34 ns and 0.46 to 0.49 ns).
+1.29 to 1.44 ns at the slow corner and 0.46 to 0.52 ns at the fast corner
+on run 67's layout (1.1: 1.28 to 1.34 ns and 0.46 to 0.49 ns).
 The lead is built into the clock tree. It serves the read path, because the
 macros' clock-to-output at the slow corner (5.32 ns) leaves little of the
 period for the wire to the read registers, and it meets most of the macro
@@ -306,53 +310,50 @@ neighbour the period less the arc; an input's hold arc asks the neighbour to
 hold its data that long after its edge; and an output's fastest
 clock-to-output arc says when the output first changes after the
 neighbour's edge, which must not come before it (the minimum output delay is
-0 ns). On run 62's models:
+0 ns). On run 67's models:
 
 =============================== ================ =================== ===================
 Arcs short of their budget      From the clock   From                From the mean
                                 pin              max_clock_tree_path register arrival
 =============================== ================ =================== ===================
-Setup and clock to output,      199              4                   0
+Setup and clock to output,      139              6                   0
 both corners
 Input hold, 225 a corner        225 slow,        0                   0
                                 225 fast
-Output hold, 221 a corner       not counted      98 slow, 96 fast    0
+Output hold, 221 a corner       not counted      109 slow, 109 fast  0
 =============================== ================ =================== ===================
 
 Counted from the clock pin, every output arc of the table below is short,
-and nearly every input asks for hold, for one reason: each arc contains the
-block's clock insertion delay, while the budget counts from the mean
-register arrival.
+and every input asks for hold, for one reason: each arc contains the block's
+clock insertion delay, while the budget counts from the mean register
+arrival.
 
 ================== ======= ======== ============= ========= ======== ========== ===============
 Port               Bits    Corner   Arc           Arc (ns)  Left     Budget     Left from the
                                                             (ns)     (ns)       tree (ns)
 ================== ======= ======== ============= ========= ======== ========== ===============
-``ahb_hrdata``     13/32   slow     clock to out  5.691     4.309    4.5        5.610
-``bist_rdata``     32/32   slow     clock to out  4.981     2.161    3.6        6.682
-``cube_out_data``  64/64   slow     clock to out  3.949     3.193    3.6        7.715
-``cube_out_side``  8/8     slow     clock to out  3.837     3.305    3.6        7.826
-``mat_tdata``      64/64   slow     clock to out  6.867     0.275    2.9        4.796
-``mat_tlast``      1/1     slow     clock to out  4.756     2.386    2.9        6.908
-``mat_tuser``      8/8     slow     clock to out  5.384     1.758    2.9        6.280
-``mat_tvalid``     1/1     slow     clock to out  5.803     1.339    2.9        5.860
-``scan_out``       7/8     slow     clock to out  5.545     1.597    3.6        6.118
-``snap_tready``    1/1     slow     clock to out  5.314     1.828    3.2        6.349
+``ahb_hrdata``     29/32   slow     clock to out  5.857     4.143    4.5        5.482
+``bist_rdata``     28/32   slow     clock to out  4.407     2.735    3.6        7.110
+``mat_tdata``      64/64   slow     clock to out  6.459     0.683    2.9        5.057
+``mat_tlast``      1/1     slow     clock to out  4.491     2.651    2.9        7.026
+``mat_tuser``      8/8     slow     clock to out  5.385     1.757    2.9        6.132
+``mat_tvalid``     1/1     slow     clock to out  4.756     2.386    2.9        6.760
+``scan_out``       7/8     slow     clock to out  5.248     1.894    3.6        6.269
+``snap_tready``    1/1     slow     clock to out  5.934     1.208    3.2        5.582
 ================== ======= ======== ============= ========= ======== ========== ===============
 
 Counted from the mean register arrival, as the constraints count, every arc
-meets its budget: the worst input hold leaves 0.23 ns at the fast corner
-(``ahb_htrans[1]``), and the earliest output change comes 0.115 ns after
-the neighbour's edge at the fast corner and 0.207 ns at the slow one
-(``cube_out_data[0]``, the pass-through). Counted from
-``max_clock_tree_path`` instead, four inputs lose setup budget at the slow
-corner (``bist_sel[0]`` 3.458 ns left of 3.6 ns, ``snap_tlast`` 2.903 ns,
-``snap_tuser`` 2.781 ns and ``snap_tvalid`` 2.783 ns left of 3.2 ns), and
-the pass-through, ``bist_rdata`` and other outputs change before the
-neighbour's edge, by up to 0.908 ns at the slow corner and 0.270 ns at the
-fast one (``cube_out_data[0]``). That is why your tree must balance the
-block's clock pins by the mean arrival (see Clocks). On release 1.0's models
-the same report counted none short from either point.
+meets its budget: the worst input hold leaves 0.22 ns at the fast corner
+(``ahb_haddr[7]``), and the earliest output change comes 0.109 ns after
+the neighbour's edge at the fast corner and 0.183 ns at the slow one
+(``cube_out_data[52]``, the pass-through). Counted from
+``max_clock_tree_path`` instead, six input setup arcs lose budget (the
+report counts them without naming them), and 109 outputs at each corner,
+the pass-through among them, change before the neighbour's edge, by up to
+1.142 ns at the slow corner and 0.398 ns at the fast one
+(``cube_out_data[52]``). That is why your tree must balance the block's
+clock pins by the mean arrival (see Clocks). On release 1.0's models the
+same report counted none short from either point.
 
 Twenty-five ports that have a budget have no arc in the models. Of these, 22
 are inputs that the function does not read (the byte-lane address bits,
@@ -376,8 +377,8 @@ die's south edge, and the VSS straps at each multiple of 100 um, so the two
 nets alternate every 50 um (15 VDD and 14 VSS straps, 315 and 294 crossings).
 
 The block's static IR drop on the sustained workload, fed only at those
-crossings, is 1.13 mV (0.094%) on the worse rail (sign-off ``ir``, run
-62). If your straps are farther apart, or miss any pin, the
+crossings, is 1.10 mV (0.091%) on the worse rail (sign-off ``ir``, run
+67). If your straps are farther apart, or miss any pin, the
 analysis no longer holds and must be run again with your pitch
 (``make power-sources`` writes the feed points).
 
@@ -386,8 +387,8 @@ shared out. The block takes 0.5% (6 mV) of it, counted from the crossings,
 and uses a fifth of that. The remaining 2.5% (30 mV) is yours, from
 the pads to the crossings over the block.
 
-Power at the sustained workload is 59.295 mW at the typical corner (1.20 V,
-25 C), from sign-off's ``power`` check on run 62 (1.1: 57.85 mW, 1.0:
+Power at the sustained workload is 59.509 mW at the typical corner (1.20 V,
+25 C), from sign-off's ``power`` check on run 67 (1.1: 57.85 mW, 1.0:
 70.85 mW), split below by group. The activity comes from the
 testbench's workload run (``+test=workload``, 4.69 ms at 20 cycles per
 snapshot, ``core_clk`` at 7.142 ns and ``fabric_clk`` at 10 ns) on the final
@@ -397,20 +398,45 @@ SRAMs' share comes from their Liberty views, so the figure is an estimate.
 ======================= ============ ============ ============
 Group                   Power (mW)   Release 1.1  Release 1.0
 ======================= ============ ============ ============
-Clock network           8.15         7.81         14.66
-Sequential cells        19.68        19.65        24.56
-Combinational cells     21.87        20.80        22.04
+Clock network           8.12         7.81         14.66
+Sequential cells        19.64        19.65        24.56
+Combinational cells     22.16        20.80        22.04
 SRAM macros             9.59         9.59         9.59
 Leakage (in the above)  0.010        0.010        0.011
-Total                   59.295       57.85        70.85
+Total                   59.509       57.85        70.85
 ======================= ============ ============ ============
+
+DRC around the SRAM macros
+--------------------------
+
+Sign-off's DRC reads the kit's SRAM macros as black boxes: it checks the
+block's shapes against the macros' pins and obstructions, on a copy of the
+GDS in which the macros keep their NWell and metal but not their taps,
+contacts and vias, and reads no marker inside a macro. ``make macro-drc``
+covers the rest next to the macros. It runs the kit's DRC runner, with the
+main deck and the extra rules (``sg13g2_maximal``), flat and without
+density, on windows that reach 6 um outside and 4 um into every macro's
+outline, cut out of the block's GDS with the macros' full layouts, and found
+no marker of the block's own on run 67's GDS. It does not judge the markers
+within 1 um of a window's edge, which the cutting makes (4,428 to 8,393 a
+macro).
+
+Rows 2 and 3 of both macro columns stand back to back 2.52 um apart, 1.26 um
+above and below the core's middle (y = 744.66 um). Touching, as in releases
+1.0 to 1.3, the kit's SRAM layouts break NW.b and M2.b there. A chip-level
+DRC with the macros' full layouts will also show eight
+``metal1_pin_Offgrid`` markers in each partial bank
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``), 32 in all: Metal1 pin boxes of the
+kit's cell ``RM_IHPSG13_1P_BLDRV`` lie 1 nm off the 5 nm grid wherever the
+macro stands. The master gives the same markers standing alone; they are the
+kit's.
 
 Fill and density
 ----------------
 
 The block carries filler cells in its rows but no Activ, GatPoly or metal
 fill, and sign-off's DRC does not check density. The kit's density deck, run
-once on release 1.1's GDS (run 34), and not on run 62's, reads these
+once on release 1.1's GDS (run 34), and not on run 67's, reads these
 densities over the whole block::
 
     python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
@@ -435,7 +461,7 @@ TopMetal2   0.00%     0.00%         25% to 70%
 You must therefore fill the block's area with the chip, using the kit's fill
 scripts on the merged layout, and check density there. The fill adds
 coupling capacitance that the block's extraction did not include. Setup has
-0.064 ns and hold 0.044 ns of margin in the block, so time the block again
+0.0655 ns and hold 0.0678 ns of margin in the block (run 67), so time the block again
 with the chip's fill in place.
 
 Scan

@@ -1,8 +1,91 @@
 Release notes
 =============
 
+arlon_cov 1.4
+-------------
+
+Release 1.4 is release 1.3's RTL, constraints and flow with macro rows 2
+and 3 set 2.52 um apart, laid out again through every stage. Release 1.3's
+rows 2 and 3 touched at the core's middle, and the kit's SRAM layouts, which
+draw NWell out to their outline and Metal2 to within 0.03 um of the edge
+that those rows turn to each other, broke the kit's NW.b and M2.b rules
+along the whole width of both macro columns. Sign-off's DRC passed it,
+because it reads the kit's macros as black boxes. ``make record`` on 1.4's
+layout (run 67 at commit d5343e6, ``runs/macro_spacing_1_4.rst``)
+ended::
+
+    SIGNOFF PASS arlon_cov: 31 passed; not applicable: frozen, levels, record
+
+Every goal was met, and the floorplan check, every own check, ``make
+reset-timing`` and ``make macro-drc`` passed on the same build. The
+committed views and ``runs/signoff.csv`` are run 67's. ``make release`` has
+not run on this layout yet, so 1.4 is recorded but not released.
+
+What changed
+~~~~~~~~~~~~
+
+* Rows 2 and 3 of both macro columns stand 2.52 um apart, 1.26 um above and
+  below the core's middle, which holds NW.b (0.62 um) and M2.b (0.21 um)
+  with the macros' full layouts, and NW.b1 (1.8 um between NWell regions of
+  different nets) as sign-off's DRC reads the macros without their taps.
+  The die, the core, every pin and the pin order are unchanged (``make
+  compare-views``).
+* ``make macro-drc`` runs the kit's DRC runner, main deck and extra rules,
+  on windows around every macro cut out of the final GDS with the macros'
+  own layouts, and ``make signoff`` runs it after the own checks. The fault
+  ``macro_touch`` moves a macro back onto its neighbour and must see it
+  fail.
+* The third ECO round takes out each ``sg13g2_buf_1`` or ``sg13g2_buf_2``
+  with a single load on the paths within 0.05 ns of its setup target and
+  routes the load's net again, since the routing stage's repair can leave
+  such buffers on a path that extraction makes critical (run 65's worst
+  path, +0.0109 ns at sign-off) and the routed repair can't remove them.
+* The floorplan check holds rows 2 and 3 between 1.8 and 3.78 um apart,
+  where it required them to touch.
+
+What it gained
+~~~~~~~~~~~~~~
+
+======================================= ============== ============== ================
+Figure                                  1.4 (run 67)   1.3 (run 62)   Goal
+======================================= ============== ============== ================
+Setup slack, slow, at Liberty 0.1.4     +0.0655 ns     +0.1575 ns     +0.061 at least
+Hold slack, every corner and mode       +0.0678 ns     +0.0630 ns     +0.003 at least
+Standard-cell area                      650,475 um2    647,191 um2    652,000 at most
+Power at the workload (estimate)        59.509 mW      59.295 mW      59.55 at most
+Sign-off DRC markers                    0              0              0
+Markers around the macros, with their   0              NW.b 4 and     0
+full layouts (``make macro-drc``)                      M2.b 2,322
+                                                       on 1.3's
+                                                       placed layout
+======================================= ============== ============== ================
+
+Setup and power lie close to their goals, 0.0045 ns above +0.061 ns and
+0.041 mW under 59.55 mW, where 1.3 had 0.097 ns and 0.26 mW to spare.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Releases 1.0, 1.1 and 1.3 place rows 2 and 3 the same way, touching, and
+  carry the same NW.b and M2.b faults; only 1.3's placed layout was checked
+  (``runs/macro_spacing_1_4.rst``). Use 1.4.
+* ``make macro-drc`` does not judge the markers within 1 um of the edges of
+  its windows, which the cutting makes, nor anything further than 6 um
+  from a macro, which sign-off's DRC checks. The partial banks' eight
+  off-grid Metal1 pin boxes each are the kit's own and listed.
+* The routing stage and the clock tree leave about 1,300 hold buffers.
+* Run 67's mutants check kept bit 25 of the drop counter stuck at 0, which
+  changes DROP_COUNT only after 2^25 dropped beats; no bench run reaches
+  it. The partial store's control mutant (line 109) also survives.
+* The final stage's own timing report reads the constraints before the
+  parasitics, so its port-path figures differ from sign-off's.
+
 arlon_cov 1.3
 -------------
+
+Release 1.3's layout breaks the kit's NW.b and M2.b rules where macro rows
+2 and 3 touch (see 1.4); it is kept for its record and builds from commit
+1947d8b.
 
 Release 1.3 is release 1.1's design with four faults of the resets and the
 settings crossing mended, the scan enable timed in scan shift, and a new

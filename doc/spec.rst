@@ -651,8 +651,15 @@ Row   West column    East column      Orientation   Pin edge faces
 
 Every macro has all its pins on one long edge, with the data bits spread over
 its whole width and the control pins at the middle. Rows 2 and 3 stand back to
-back, so each macro faces a full-width logic band with its pin edge, and no
-pin edge depends on a narrow channel between macros. The macros are not
+back, 2.52 um apart, so each macro faces a full-width logic band with its pin
+edge, and no pin edge depends on a narrow channel between macros. The kit's
+SRAM layouts draw NWell out to their outline and Metal2 to within 0.03 um of
+the long edge without pins, so rows 2 and 3 may not touch: touching, they
+break the kit's NW.b (0.62 um) and M2.b (0.21 um) rules. The gap also holds
+NW.b1 (1.8 um between NWell regions of different nets), as sign-off's DRC
+reads the two macros' NWells without their taps, and ``make macro-drc`` runs
+the kit's decks on the layout around every macro, which sign-off reads as a
+black box. The macros are not
 rotated by 90 degrees, because their upright Metal4 supply pins must cross the
 horizontal Metal5 straps. Halos start at 20 um and are fixed at global route.
 

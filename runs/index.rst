@@ -73,6 +73,10 @@ Run   Commit      Stage        WNS (ns) TNS (ns) Hold WNS Overflow  DRC   Area (
 61    12c82e2     ECO round    +0.157   0        +0.063   0         0     n/a        `layout_1_3.rst`
 62    02783d3     record       +0.1575  0        +0.0630  0         0     647,191    `layout_1_3.rst`
 63    2a4cbe7     release      +0.1575  0        +0.0630  0         0     647,191    `layout_1_3.rst`
+64    00fca4e     record       +0.1036  0        +0.0536  0         0     641,637    `macro_spacing_1_4.rst`
+65    3d89610     record       +0.0109  0        +0.0678  0         0     650,540    `macro_spacing_1_4.rst`
+66    0f0cc07     ECO round    +0.063   0        +0.068   n/a       0     n/a        `macro_spacing_1_4.rst`
+67    d5343e6     record       +0.0655  0        +0.0678  0         0     650,475    `macro_spacing_1_4.rst`
 ===== =========== ============ ======== ======== ======== ========= ===== ========== ======================
 
 Overflow is the global-route trial on the placed database (Metal2 to Metal5),
@@ -160,3 +164,17 @@ are those that the record wrote to ``runs/signoff.csv``. Run 63 is ``make
 release``: a fresh clone of commit 7be7ed7 built every stage into an empty
 build folder and signed off there, and a clone of commit 2a4cbe7 then ran
 ``make release`` on that build; its figures are that sign-off's.
+
+Runs 64 to 67 lay out release 1.4 (``macro_spacing_1_4.rst``) at eight
+threads. Run 64 built commit f4824f4 from the RTL (macro rows 2 and 3
+1.26 um apart) and ``make record`` judged it at commit 00fca4e; sign-off's
+DRC failed on 392 NW.b1 markers, which the DRC column, the router's count,
+does not show. Run 65 built commit 67e024d (rows 2.52 um apart) from the
+floorplan on and was judged at commit 3d89610, where setup missed its goal.
+Run 66 is the ECO of commit 0f0cc07 on run 65's routed database, rebuilt in
+an empty build folder from a fresh clone; its figures are the flow's
+extraction after its third round, which the stage's constraint check then
+failed. Run 67 is the ECO of commit c2b8292 on the same database and ``make
+record`` on that build at commit d5343e6, whose figures ``runs/signoff.csv``
+holds.
+
